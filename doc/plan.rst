@@ -1,0 +1,364 @@
+Gap-recovery block plan
+=======================
+
+``gap_recovery`` checks the sequence number of every packet of the arbitrated feed against its
+channel, holds packets that arrive behind a gap, asks the rewinder for the missing packets,
+merges the fills back into sequence and sends each of its 256 channels out in order. It is one
+flat level on ASAP7 with a seven-metal stack, clocked at 900 MHz (1,111 ps), with ten SRAM
+macros. The ports, formats and registers are given in *Gap-recovery block interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``feed_ingress``
+     - Pin registers, header extraction, length check, beat FIFO that holds the beats until
+       their decision
+     - flops (8 beats)
+   * - ``fill_ingress``
+     - The same for the fill stream
+     - flops (8 beats)
+   * - ``channel_update``
+     - Sequence check and interval-set update, one read-modify-write pipeline over the
+       channel state, with the slot arbiter
+     - ``sram_256x64`` (state), two ``sram_256x128`` (ranges)
+   * - ``deadline_heap``
+     - Request timers, one insert or pop every two cycles
+     - flops for the top ``HEAP_FLOP_LEVELS`` levels, two ``regfile_64x64``
+   * - ``request_issuer``
+     - Time base, new-gap and retry-due vectors, token bucket, request format, snapshot queue
+     - flops
+   * - ``hold_buffer``
+     - Free map and allocator, writer, drain engine and release
+     - four ``sram_256x128`` (data), one ``sram_256x32`` (links), free map in flops
+   * - ``output_merge``
+     - Grant queues and the output register
+     - flops
+   * - ``ring_node``
+     - Register ring node on ``ring_clk``
+     - flops
+   * - ``ring_bridge``
+     - Four-phase handshake between ``ring_clk`` and ``clk``
+     - flops
+   * - ``control_registers``
+     - Configuration, counters, re-arm and state read commands
+     - flops
+
+The memories are used behind the wrappers ``sram_256x64``, ``sram_256x128``, ``sram_256x32``
+and ``regfile_64x64``. Clock gates are used through ``clock_gate`` and synchronizers through
+``sync_2ff`` and ``reset_sync``.
+
+Channel state
+-------------
+
+Each channel has one 64-bit state word in the state macro and four ranges in the two interval
+macros. The expected value of a channel is the start of range 0 when a range is open, and the
+live edge otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[31:0]``
+     - ``live_edge``
+     - Next sequence number expected from the feed
+   * - ``[39:32]``
+     - ``head``
+     - First cell of the held list
+   * - ``[47:40]``
+     - ``tail``
+     - Sentinel cell at the end of the held list
+   * - ``[50:48]``
+     - ``retry_count``
+     - Retries sent for range 0
+   * - ``[54:51]``
+     - ``tag``
+     - Tag of the last request
+   * - ``[57:55]``
+     - ``range_count``
+     - Open ranges, 0 to 4
+   * - ``[58]``
+     - ``held``
+     - The channel owns a held list (at least its sentinel)
+   * - ``[59]``
+     - ``drain_pending``
+     - A drain of the list is queued or running
+   * - ``[60]``
+     - ``escalated``
+     - The channel is in snapshot recovery
+   * - ``[61]``
+     - ``timer_armed``
+     - The channel has a timer in the heap or in the retry-due vector
+   * - ``[62]``
+     - ``rerequested``
+     - A request was sent after the timer started
+   * - ``[63]``
+     - ``unsynchronized``
+     - No packet seen since the core reset or the re-arm
+
+Interval macro 0 holds ranges 0 and 1 and interval macro 1 holds ranges 2 and 3, each range as
+start in the low and end in the high 32 bits of its half (range 0 in bits [63:0] of macro 0).
+Ranges are inclusive, sorted and packed: range ``i`` is open when ``i < range_count``, and every
+range lies below the live edge. The initialisation writes the state word of every channel
+as ``unsynchronized`` alone. The interval macros need no initialisation.
+
+Update pipeline
+---------------
+
+One operation enters every two cycles. Reads fall on even cycles and writes on odd cycles, so
+the single-port macros never see both in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - R
+     - The slot arbiter picks an operation and presents its channel to the state macro and both
+       interval macros.
+   * - D
+     - Takes the 320 bits read, or the W-stage register when the operation two cycles ahead
+       was on the same channel, makes the eight 32-bit range compares, classifies and registers
+       the decision.
+   * - S
+     - Selects split, trim, close, new range or no change, allocates the hold cells, forms the
+       new state word and ranges, and sends the results to the other units.
+   * - W
+     - Writes the state word and both range words back.
+
+A feed header has first priority on the next read slot, so it waits at most one cycle. The
+other slots go round robin to the internal sources (request issuer, drain engine, control
+registers) and then to fill headers. The fill stream is held back while it loses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Operation
+     - Source
+     - Effect
+   * - feed header
+     - ``feed_ingress``
+     - Classifies the packet (below)
+   * - fill header
+     - ``fill_ingress``
+     - Classifies the packet, or returns *wait* when it lies in range 0 and a drain is pending
+   * - request
+     - ``request_issuer``
+     - New gap or retry (see *Requests and retries*)
+   * - drain start
+     - ``hold_buffer``
+     - Returns head, tail, ``escalated``, and the start of range 0 as the stop point
+   * - drain end
+     - ``hold_buffer``
+     - Ends or continues a drain (see *Drain*)
+   * - release end
+     - ``hold_buffer``
+     - Clears ``held``, ``drain_pending`` and the list after a release
+   * - re-arm
+     - ``control_registers``
+     - Re-arms an escalated channel, or returns *wait*
+   * - state read
+     - ``control_registers``
+     - Returns the state word
+
+Classification
+--------------
+
+A header of an escalated channel is dropped and counted in ``ESCALATED_DROPS``. A header of an
+unsynchronized channel goes straight to the output, its sequence number plus one becomes the
+live edge, and the channel is synchronized. Otherwise the rules below are applied in order,
+with S the sequence number and L the live edge.
+
+#. *At range 0's start* (a range is open and S equals its start). Without a drain pending, the
+   packet goes straight to the output even when the held list is not empty, because every held
+   packet follows it. Range 0 is trimmed by one, and when it closes the ranges move down by one.
+   If range 0 closed and the channel holds a list, ``drain_pending`` is set and the channel is
+   queued for the drain engine. With a drain pending, a fill returns *wait* and a feed packet
+   is dropped and counted in ``RANGE_DROPS``.
+#. *Inside range 0* (start < S <= end). Without a drain pending, the packet is put at the
+   head of the list and range 0 is split around it, or trimmed when S is its end. A split that
+   would need a fifth range drops the packet and counts it in ``RANGE_DROPS``. With a drain
+   pending, a fill returns *wait* and a feed packet is dropped and counted.
+#. *Inside range 1, 2 or 3*. The packet is dropped and counted in ``RANGE_DROPS``. The range
+   stays open for the next retry.
+#. *At the live edge* (S = L). With no held list, the packet goes straight to the output.
+   With a held list, it is appended. L becomes S + 1.
+#. *Ahead* (S after L). The range [L, S - 1] is opened as the last range, the packet is
+   appended, L becomes S + 1 and the channel is marked in the new-gap vector. A fifth range
+   escalates the channel (reason 1) and drops the packet.
+#. *Duplicate* (anything else). The packet is dropped and counted in ``DUPLICATES``.
+
+Appending and putting at the head take hold cells. A packet of N beats takes ceil(N/4) cells.
+An append into a channel with no list takes one more, for the list's first cell apart from the
+sentinel: the packet's first cell becomes the head and the new sentinel the tail. An append to
+an existing list writes the packet from the current sentinel on and allocates a new sentinel.
+A packet put at the head is written into new cells, and its last cell links to the old head.
+When the cells are not free, the channel escalates (reason 2) and the packet is dropped.
+
+Because only packets at or beyond the live edge are appended and only packets inside range 0
+are put at the head, a held list is always in sequence order.
+
+Hold buffer
+-----------
+
+The hold buffer has 256 cells of 64 bytes. Beat k of a cell is stored in data macro k at the
+cell's address, and a cell holds beats of one packet only. The link macro holds one entry per
+cell, written once, when the next cell is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``next``
+     - Next cell of the list
+   * - ``[9:8]``
+     - ``beats``
+     - Beats used in this cell, minus one
+   * - ``[13:10]``
+     - ``last_bytes``
+     - Valid bytes of the packet's last beat, minus one
+   * - ``[14]``
+     - ``first``
+     - The cell holds the packet's first beat
+   * - ``[15]``
+     - ``last``
+     - The cell holds the packet's last beat
+   * - ``[31:16]``
+     - ``sequence``
+     - Low 16 bits of the packet's sequence number, in a first cell
+
+The free map is 256 bits of flops with a find-first allocator. S allocates the sentinel and
+the head cell and reserves the rest of the packet's cells, so a packet in progress never runs
+out of cells. A written bit per cell, cleared at allocation and set with the link entry, tells
+the drain engine that the entry may be used.
+
+The writer stores one beat a cycle. It keeps one packet in progress from each ingress and
+serves the feed first. Its writes have priority on every data macro and on the link macro.
+
+Drain
+-----
+
+The drain engine serves the drain-due vector round robin, one channel at a time. Its drain
+start operation returns the head and the stop point, which is the start of range 0 when a range
+is open. From its pointer P the engine waits for P's written bit, reads the link entry and
+compares the packet's sequence number with the stop point modulo 2\ :sup:`16`. A packet below
+the stop point is read from the data macros that the writer leaves free, over at most two cycles
+for each cell, into one of two four-beat buffers, and sent to ``output_merge``. Each cell is
+freed once it has been read. At a packet at or beyond the stop point, or at a cell that is not
+written, the engine issues its drain end operation with P:
+
+- P equals the tail: the list is empty, the sentinel is freed, and ``held`` and
+  ``drain_pending`` are cleared.
+- P differs from the tail and no range is open: packets were appended while the drain ended,
+  so ``drain_pending`` stays set, the head becomes P and the engine goes on from P.
+- Otherwise the head becomes P and ``drain_pending`` is cleared.
+
+The engine asks for its drain end operation only after its last packet has been granted the
+output. A feed packet of the channel can then never pass a drained one.
+
+Escalation and re-arm
+---------------------
+
+A channel escalates when it needs a fifth range for an ahead packet, when its cells are not
+free, or when its retries run out. Escalation sets ``escalated``, sends one snapshot message and
+queues the channel for the drain engine. Only the drain engine releases a list. It finishes the
+packet already on the output, the writer stops storing any packet of the channel and links its
+current cell to that packet's sentinel, and the engine then frees every remaining cell once,
+from its own pointer up to and including the tail. Its release end operation clears ``held``
+and ``drain_pending``. The channel drops its packets until a re-arm. A re-arm waits until the
+channel holds no list and has no drain pending, then clears the state and sets the live edge,
+and its register access completes.
+
+Requests and retries
+--------------------
+
+The request issuer serves the new-gap vector and the retry-due vector round robin, as
+``rewind_ready``, the token bucket and ``CONTROL`` allow, and issues a request operation for the
+channel:
+
+- New gap: asks for the last range. The timer is started when none is armed, else
+  ``rerequested`` is set.
+- Retry: when ``rerequested`` is set, it is cleared and the timer is started again without a
+  request. Otherwise ``retry_count`` counts up, and when it passes ``RETRY_LIMIT`` the channel
+  escalates (reason 3); else range 0 is asked for, together with every following range that
+  lies at most ``COALESCE_GAP`` packets beyond the previous one, and the timer is started again.
+- A channel with no range open, or escalated, sends nothing and its timer is disarmed.
+
+Each request increments ``tag`` and takes one token. The issuer issues a request operation only
+when its output buffer and the heap can take the result. A full heap therefore delays requests
+and never escalates a channel.
+
+Deadline heap and time base
+---------------------------
+
+The time base counts ticks of ``PRESCALER`` cycles in 20 bits. A timer is started with the
+deadline ``now + TIMEOUT`` and is due when ``now - deadline`` modulo 2\ :sup:`20` is below
+2\ :sup:`19`, so ``TIMEOUT`` must stay below 2\ :sup:`18` ticks. An entry holds a valid bit, the
+deadline and the channel. The heap keeps one level per pipeline stage: levels 0 to
+``HEAP_FLOP_LEVELS - 1`` in flops, each doing three 20-bit compares and a select in one cycle,
+the next level in the first ``regfile_64x64`` and the last in the second, with sibling pairs in
+one word. A due root pops whatever the issuer is doing, into the retry-due vector, and pops have
+priority over inserts. With at most one timer per channel the heap holds at most
+2\ :sup:`HEAP_FLOP_LEVELS+2` - 1 timers (255 or 127).
+
+Output order
+------------
+
+``output_merge`` grants whole packets from two queues, each in decision order: feed packets,
+and the recovery packets (fills sent straight out and drained packets). A waiting feed packet
+always wins, and a packet that has started is finished. Order within a channel holds because a
+feed packet goes straight out only when its channel has no list, no range and no drain pending,
+and the drain engine ends a drain only after its last packet was granted.
+
+Resets and initialisation
+-------------------------
+
+``rst_n`` and ``ring_rst_n`` are synchronized by their own ``reset_sync`` and used as
+synchronous resets. Datapath registers have no reset. During the 256 cycles after ``rst_n``
+rises the state macro is written for every channel and the heap macros are cleared, and no core
+port accepts or offers a transfer. A core-ready flag is set at the end, synchronized into
+``ring_clk`` and read by the ring node. The ring crossing is a four-phase handshake: the core
+half drops its acknowledge whenever its synchronized request is low, and the ring half raises
+no request after its own reset until it sees the acknowledge low. The core half captures the
+command when it takes it. If the request falls before the command completes, the core finishes
+the command without acknowledging and only then takes a new request.
+
+Scan and clock gating
+---------------------
+
+Every flop but the four reset-synchronizer flops is a scan flop. Eight chains run on ``clk``
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk``, stitched by placement.
+``scan_mode`` passes the reset pins straight to the synchronized resets and holds the clock
+gates open through their test enable, which is ``scan_en``. Clock gates serve the heap levels,
+the drain buffers, the configuration and counter registers and the wide pipeline registers.
+
+Floorplan and clocking
+----------------------
+
+The macros take 9,950 um\ :sup:`2` (six 16.7 x 84 um, one 16.7 x 42 um, one 8.4 x 42 um and two
+8.4 x 28 um). The 84 um macros take more than half of the height, so two of them never share a
+column. All tall macros stand along the south edge in two clusters with their pins facing a
+channel. The update cluster holds the two interval macros facing each other across a 25 um
+channel with the D and S logic, and the state macro on the west interval macro. The hold
+cluster holds the four data macros in two facing pairs with a 15 um drain channel each and the
+link macro at its east end. The logic runs in a band along the north edge, where the feed data
+runs from west to east. The heap macros sit flush with the north edge beside the heap levels and
+the issuer, under the rewinder and snapshot pins.
+
+The clock enters at the middle of the north edge. One tree serves ``clk``, with the macro clock
+pins on the register tree, within 350 ps of insertion delay and 80 ps of skew at every corner.
