@@ -400,8 +400,8 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``RANGE_DROPS``
      - RO
      - 0
-     - Packets dropped inside ranges 1 to 3, fills that would need a fifth range, and feed
-       packets inside range 0 while a drain runs
+     - Packets dropped inside ranges 1 to 3, packets inside range 0 that would need a fifth
+       range, feed packets inside range 0 while a drain is pending, and fills outside range 0
    * - 0x025
      - ``ESCALATIONS``
      - RO
@@ -468,7 +468,13 @@ Where requests meet
    * - Append by the writer and drain of the same list
      - The drain engine follows a link only after the writer has written it. A packet appended
        while the drain is ending is found by the drain's closing operation, which then either
-       continues the drain (no range open) or leaves the packet at the head (a range is open).
+       continues the drain from it, because the packet's cell was not yet written when the drain
+       reached it.
+   * - Fill at or beyond the live edge, or for an unsynchronized channel
+     - The fill is dropped and counted in ``RANGE_DROPS``. Only fills inside range 0 are taken.
+   * - Late feed packet at range 0's start
+     - It goes out through the recovery queue behind the channel's earlier fills, and the feed
+       waits until it is granted.
    * - Fill inside range 0 while a drain is pending on its channel
      - The fill waits on the fill stream until the drain ends. A feed packet in the same
        place is dropped and counted in ``RANGE_DROPS``.

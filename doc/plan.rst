@@ -103,7 +103,7 @@ live edge otherwise.
      - A request was sent after the timer started
    * - ``[63]``
      - ``unsynchronized``
-     - No packet seen since the core reset or the re-arm
+     - No feed packet seen since the core reset
 
 Interval macro 0 holds ranges 0 and 1 and interval macro 1 holds ranges 2 and 3, each range as
 start in the low and end in the high 32 bits of its half (range 0 in bits [63:0] of macro 0).
@@ -175,39 +175,45 @@ registers) and then to fill headers. The fill stream is held back while it loses
 Classification
 --------------
 
-A header of an escalated channel is dropped and counted in ``ESCALATED_DROPS``. A header of an
-unsynchronized channel goes straight to the output, its sequence number plus one becomes the
-live edge, and the channel is synchronized. Otherwise the rules below are applied in order,
-with S the sequence number and L the live edge.
+A header of an escalated channel is dropped and counted in ``ESCALATED_DROPS``. A feed header
+of an unsynchronized channel goes straight to the output, its sequence number plus one becomes
+the live edge, and the channel is synchronized. A fill of an unsynchronized channel is dropped
+and counted in ``RANGE_DROPS``. Otherwise the rules below are applied in order, with S the
+sequence number and L the live edge.
 
 #. *At range 0's start* (a range is open and S equals its start). Without a drain pending, the
-   packet goes straight to the output even when the held list is not empty, because every held
-   packet follows it. Range 0 is trimmed by one, and when it closes the ranges move down by one.
-   If range 0 closed and the channel holds a list, ``drain_pending`` is set and the channel is
-   queued for the drain engine. With a drain pending, a fill returns *wait* and a feed packet
-   is dropped and counted in ``RANGE_DROPS``.
+   packet goes to the output through the recovery queue even when the held list is not empty,
+   because every held packet follows it and every earlier fill of the channel is in that queue.
+   Range 0 is trimmed by one, and when it closes the ranges move down by one and
+   ``retry_count`` is cleared. If range 0 closed and the channel holds a list,
+   ``drain_pending`` is set and the channel is queued for the drain engine. With a drain
+   pending, a fill returns *wait* and a feed packet is dropped and counted in ``RANGE_DROPS``.
 #. *Inside range 0* (start < S <= end). Without a drain pending, the packet is put at the
    head of the list and range 0 is split around it, or trimmed when S is its end. A split that
    would need a fifth range drops the packet and counts it in ``RANGE_DROPS``. With a drain
    pending, a fill returns *wait* and a feed packet is dropped and counted.
 #. *Inside range 1, 2 or 3*. The packet is dropped and counted in ``RANGE_DROPS``. The range
    stays open for the next retry.
-#. *At the live edge* (S = L). With no held list, the packet goes straight to the output.
-   With a held list, it is appended. L becomes S + 1.
-#. *Ahead* (S after L). The range [L, S - 1] is opened as the last range, the packet is
+#. *At or beyond the live edge, fill*. A fill is only taken inside range 0, so it is dropped
+   and counted in ``RANGE_DROPS``. The feed will bring the packet, or a range will be opened
+   for it.
+#. *At the live edge, feed* (S = L). With no held list, the packet goes straight to the output
+   through the feed queue. With a held list, it is appended. L becomes S + 1.
+#. *Ahead, feed* (S after L). The range [L, S - 1] is opened as the last range, the packet is
    appended, L becomes S + 1 and the channel is marked in the new-gap vector. A fifth range
    escalates the channel (reason 1) and drops the packet.
 #. *Duplicate* (anything else). The packet is dropped and counted in ``DUPLICATES``.
 
-Appending and putting at the head take hold cells. A packet of N beats takes ceil(N/4) cells.
-An append into a channel with no list takes one more, for the list's first cell apart from the
-sentinel: the packet's first cell becomes the head and the new sentinel the tail. An append to
-an existing list writes the packet from the current sentinel on and allocates a new sentinel.
-A packet put at the head is written into new cells, and its last cell links to the old head.
-When the cells are not free, the channel escalates (reason 2) and the packet is dropped.
+Appending and putting at the head take hold cells. A packet of N beats takes ceil(N/4) cells,
+with N from its length field. An append into a channel with no list takes one more, for the
+list's first cell apart from the sentinel: the packet's first cell becomes the head and the new
+sentinel the tail. An append to an existing list writes the packet from the current sentinel on
+and allocates a new sentinel. A packet put at the head is written into new cells, and its last
+cell links to the old head. When the cells are not free, the channel escalates (reason 2) and
+the packet is dropped. A packet that ends before its length returns the cells it did not use.
 
-Because only packets at or beyond the live edge are appended and only packets inside range 0
-are put at the head, a held list is always in sequence order.
+Because only feed packets at or beyond the live edge are appended and only packets inside
+range 0 are put at the head, a held list is always in sequence order.
 
 Hold buffer
 -----------
@@ -255,18 +261,21 @@ Drain
 
 The drain engine serves the drain-due vector round robin, one channel at a time. Its drain
 start operation returns the head and the stop point, which is the start of range 0 when a range
-is open. From its pointer P the engine waits for P's written bit, reads the link entry and
-compares the packet's sequence number with the stop point modulo 2\ :sup:`16`. A packet below
-the stop point is read from the data macros that the writer leaves free, over at most two cycles
-for each cell, into one of two four-beat buffers, and sent to ``output_merge``. Each cell is
-freed once it has been read. At a packet at or beyond the stop point, or at a cell that is not
-written, the engine issues its drain end operation with P:
+is open; with no range open there is no stop point. From its pointer P the engine waits for P's
+written bit, reads the link entry and compares the packet's sequence number with the stop point
+modulo 2\ :sup:`16`. A packet below the stop point, or any packet when there is none, is read
+from the data macros that the writer leaves free, over at most two cycles for each cell, into
+one of two four-beat buffers, and sent to ``output_merge`` through the recovery queue. Each cell
+is freed once it has been read. At a packet at or beyond the stop point, or at a cell that is
+not written, the engine issues its drain end operation with P:
 
 - P equals the tail: the list is empty, the sentinel is freed, and ``held`` and
   ``drain_pending`` are cleared.
-- P differs from the tail and no range is open: packets were appended while the drain ended,
-  so ``drain_pending`` stays set, the head becomes P and the engine goes on from P.
-- Otherwise the head becomes P and ``drain_pending`` is cleared.
+- P is not written and is not the tail: a packet is being appended there, so the head becomes
+  P, ``drain_pending`` stays set, and the engine goes on from P with the stop point read again.
+  This covers a packet appended as the drain ends and a range opened while the drain ran.
+- P holds a packet at or beyond the stop point: the head becomes P and ``drain_pending`` is
+  cleared.
 
 The engine asks for its drain end operation only after its last packet has been granted the
 output. A feed packet of the channel can then never pass a drained one.
@@ -280,9 +289,12 @@ queues the channel for the drain engine. Only the drain engine releases a list. 
 packet already on the output, the writer stops storing any packet of the channel and links its
 current cell to that packet's sentinel, and the engine then frees every remaining cell once,
 from its own pointer up to and including the tail. Its release end operation clears ``held``
-and ``drain_pending``. The channel drops its packets until a re-arm. A re-arm waits until the
-channel holds no list and has no drain pending, then clears the state and sets the live edge,
-and its register access completes.
+and ``drain_pending``, and is issued only after every recovery packet decided before it has been
+granted the output, so that no packet of the old sequence leaves after a re-arm. A writer that
+abandons a packet put at the head links its current cell to the old head. The channel drops its packets until a re-arm. A re-arm waits until the
+channel holds no list and has no drain pending. It then sets the live edge, clears the ranges,
+``retry_count``, ``escalated`` and ``unsynchronized``, keeps ``tag`` and ``timer_armed`` (a timer
+may still be in the heap), and its register access completes.
 
 Requests and retries
 --------------------
@@ -319,11 +331,14 @@ priority over inserts. With at most one timer per channel the heap holds at most
 Output order
 ------------
 
-``output_merge`` grants whole packets from two queues, each in decision order: feed packets,
-and the recovery packets (fills sent straight out and drained packets). A waiting feed packet
-always wins, and a packet that has started is finished. Order within a channel holds because a
-feed packet goes straight out only when its channel has no list, no range and no drain pending,
-and the drain engine ends a drain only after its last packet was granted.
+``output_merge`` grants whole packets from two queues, each in decision order. The feed queue
+holds feed packets at the live edge of a channel with no held list. The recovery queue holds
+fills and feed packets that go out at range 0's start, and drained packets. A waiting feed-queue
+packet always wins, and a packet that has started is finished. Order within a channel holds
+because a feed-queue packet's channel has no list, no range and no drain pending, so nothing of
+that channel is waiting in the recovery queue, and the drain engine ends a drain only after its
+last packet was granted. A feed packet in the recovery queue holds the feed beat FIFO until it
+is granted.
 
 Resets and initialisation
 -------------------------
