@@ -138,8 +138,9 @@ every later beat are payload and pass through unchanged.
      - Packet sequence number of the channel, one per packet
 
 Packets are at least four beats long, so a header arrives at most once every four cycles on
-each stream. Each ingress enforces this: after a header it accepts at most three more beats
-before the next header can be taken, holding ``tready`` low if a packet ends early. A packet
+each stream. Each ingress enforces this: a shorter packet is accepted, and ``tready`` is then
+held low until four cycles have passed since its header. A packet that ends before its length
+is accepted as it is. A packet
 whose ``tlast`` comes after its ``length`` beats is cut after beat ``length``; the remaining beats
 up to ``tlast`` are dropped and counted in ``MALFORMED_BEATS``. A header with a length below 4 or
 above 128 drops the whole packet and counts it in ``MALFORMED_BEATS``.
@@ -411,7 +412,7 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``ESCALATED_DROPS``
      - RO
      - 0
-     - Packets dropped on escalated channels
+     - Packets dropped on escalated channels, and the packet whose arrival escalated its channel
    * - 0x027
      - ``REQUESTS``
      - RO
@@ -472,9 +473,9 @@ Where requests meet
        reached it.
    * - Fill at or beyond the live edge, or for an unsynchronized channel
      - The fill is dropped and counted in ``RANGE_DROPS``. Only fills inside range 0 are taken.
-   * - Late feed packet at range 0's start
-     - It goes out through the recovery queue behind the channel's earlier fills, and the feed
-       waits until it is granted.
+   * - Late feed packet inside range 0, at its start included
+     - It is put at the head of the held list and leaves with the drain when range 0 closes, so
+       the feed never waits behind fills.
    * - Fill inside range 0 while a drain is pending on its channel
      - The fill waits on the fill stream until the drain ends. A feed packet in the same
        place is dropped and counted in ``RANGE_DROPS``.

@@ -181,17 +181,16 @@ the live edge, and the channel is synchronized. A fill of an unsynchronized chan
 and counted in ``RANGE_DROPS``. Otherwise the rules below are applied in order, with S the
 sequence number and L the live edge.
 
-#. *At range 0's start* (a range is open and S equals its start). Without a drain pending, the
-   packet goes to the output through the recovery queue even when the held list is not empty,
-   because every held packet follows it and every earlier fill of the channel is in that queue.
-   Range 0 is trimmed by one, and when it closes the ranges move down by one and
-   ``retry_count`` is cleared. If range 0 closed and the channel holds a list,
-   ``drain_pending`` is set and the channel is queued for the drain engine. With a drain
-   pending, a fill returns *wait* and a feed packet is dropped and counted in ``RANGE_DROPS``.
-#. *Inside range 0* (start < S <= end). Without a drain pending, the packet is put at the
-   head of the list and range 0 is split around it, or trimmed when S is its end. A split that
-   would need a fifth range drops the packet and counts it in ``RANGE_DROPS``. With a drain
-   pending, a fill returns *wait* and a feed packet is dropped and counted.
+#. *At range 0's start, fill* (a range is open and S equals its start). Without a drain
+   pending, the fill goes to the output through the recovery queue even when the held list is
+   not empty, because every held packet follows it and every earlier fill of the channel is in
+   that queue. Range 0 is trimmed by one. With a drain pending, the fill returns *wait*.
+#. *Inside range 0* (start <= S <= end for a feed packet, start < S <= end for a fill).
+   Without a drain pending, the packet is put at the head of the list and range 0 is split
+   around it, or trimmed when S is its start or its end. A split that would need a fifth range
+   drops the packet and counts it in ``RANGE_DROPS``. With a drain pending, a fill returns
+   *wait* and a feed packet is dropped and counted. A late feed packet is held rather than sent
+   out, so that the feed never waits behind the recovery queue.
 #. *Inside range 1, 2 or 3*. The packet is dropped and counted in ``RANGE_DROPS``. The range
    stays open for the next retry.
 #. *At or beyond the live edge, fill*. A fill is only taken inside range 0, so it is dropped
@@ -204,6 +203,10 @@ sequence number and L the live edge.
    escalates the channel (reason 1) and drops the packet.
 #. *Duplicate* (anything else). The packet is dropped and counted in ``DUPLICATES``.
 
+Whenever range 0 closes, the ranges move down by one and ``retry_count`` is cleared. If the
+channel then holds a list, ``drain_pending`` is set and the channel is queued for the drain
+engine. A packet dropped because its channel escalates is counted in ``ESCALATED_DROPS``.
+
 Appending and putting at the head take hold cells. A packet of N beats takes ceil(N/4) cells,
 with N from its length field. An append into a channel with no list takes one more, for the
 list's first cell apart from the sentinel: the packet's first cell becomes the head and the new
@@ -213,7 +216,8 @@ cell links to the old head. When the cells are not free, the channel escalates (
 the packet is dropped. A packet that ends before its length returns the cells it did not use.
 
 Because only feed packets at or beyond the live edge are appended and only packets inside
-range 0 are put at the head, a held list is always in sequence order.
+range 0 are put at the head, a held list is always in sequence order. Feed packets reach the
+recovery queue only through a drain.
 
 Hold buffer
 -----------
@@ -261,21 +265,21 @@ Drain
 
 The drain engine serves the drain-due vector round robin, one channel at a time. Its drain
 start operation returns the head and the stop point, which is the start of range 0 when a range
-is open; with no range open there is no stop point. From its pointer P the engine waits for P's
-written bit, reads the link entry and compares the packet's sequence number with the stop point
-modulo 2\ :sup:`16`. A packet below the stop point, or any packet when there is none, is read
-from the data macros that the writer leaves free, over at most two cycles for each cell, into
-one of two four-beat buffers, and sent to ``output_merge`` through the recovery queue. Each cell
-is freed once it has been read. At a packet at or beyond the stop point, or at a cell that is
-not written, the engine issues its drain end operation with P:
+is open and the live edge otherwise. From its pointer P the engine waits for P's written bit,
+reads the link entry and compares the packet's sequence number with the stop point modulo
+2\ :sup:`16`. A packet below the stop point is read from the data macros that the writer leaves
+free, over at most two cycles for each cell, into one of two four-beat buffers, and sent to
+``output_merge`` through the recovery queue. Each cell is freed once it has been read. At a
+packet at or beyond the stop point, or at a cell that is not written, the engine issues its
+drain end operation with P and, when P was written, the packet's sequence number. The operation
+takes the stop point again from the current state and decides:
 
 - P equals the tail: the list is empty, the sentinel is freed, and ``held`` and
   ``drain_pending`` are cleared.
-- P is not written and is not the tail: a packet is being appended there, so the head becomes
-  P, ``drain_pending`` stays set, and the engine goes on from P with the stop point read again.
-  This covers a packet appended as the drain ends and a range opened while the drain ran.
-- P holds a packet at or beyond the stop point: the head becomes P and ``drain_pending`` is
-  cleared.
+- P was not written, or its packet lies below the new stop point: packets were appended or a
+  range was opened while the drain ran, so the head becomes P, ``drain_pending`` stays set, and
+  the engine goes on from P with the new stop point.
+- Otherwise the head becomes P and ``drain_pending`` is cleared.
 
 The engine asks for its drain end operation only after its last packet has been granted the
 output. A feed packet of the channel can then never pass a drained one.
@@ -289,12 +293,14 @@ queues the channel for the drain engine. Only the drain engine releases a list. 
 packet already on the output, the writer stops storing any packet of the channel and links its
 current cell to that packet's sentinel, and the engine then frees every remaining cell once,
 from its own pointer up to and including the tail. Its release end operation clears ``held``
-and ``drain_pending``, and is issued only after every recovery packet decided before it has been
-granted the output, so that no packet of the old sequence leaves after a re-arm. A writer that
+and ``drain_pending``, and is issued only after the recovery queue has granted every entry that it held when the
+engine reached the tail, so that no packet of the old sequence leaves after a re-arm. A writer that
 abandons a packet put at the head links its current cell to the old head. The channel drops its packets until a re-arm. A re-arm waits until the
 channel holds no list and has no drain pending. It then sets the live edge, clears the ranges,
-``retry_count``, ``escalated`` and ``unsynchronized``, keeps ``tag`` and ``timer_armed`` (a timer
-may still be in the heap), and its register access completes.
+``retry_count``, ``escalated`` and ``unsynchronized``, keeps ``tag`` and ``timer_armed``, and
+sets ``rerequested`` to ``timer_armed``, so that a timer left in the heap from before the re-arm
+restarts instead of counting a retry. Its register access then completes. ``head`` and ``tail``
+have no meaning while ``held`` is clear.
 
 Requests and retries
 --------------------
@@ -333,12 +339,11 @@ Output order
 
 ``output_merge`` grants whole packets from two queues, each in decision order. The feed queue
 holds feed packets at the live edge of a channel with no held list. The recovery queue holds
-fills and feed packets that go out at range 0's start, and drained packets. A waiting feed-queue
+fills sent out at range 0's start and drained packets. A waiting feed-queue
 packet always wins, and a packet that has started is finished. Order within a channel holds
 because a feed-queue packet's channel has no list, no range and no drain pending, so nothing of
 that channel is waiting in the recovery queue, and the drain engine ends a drain only after its
-last packet was granted. A feed packet in the recovery queue holds the feed beat FIFO until it
-is granted.
+last packet was granted.
 
 Resets and initialisation
 -------------------------
