@@ -207,7 +207,8 @@ Snapshot message
      - Channel number
    * - ``[11:8]``
      - reason
-     - 1: a fifth range was needed, 2: no hold cell was free, 3: retries ran out
+     - 1: a fifth range was needed, 2: no hold cell was free, 3: retries ran out, 4: a packet
+       arrived 2\ :sup:`15` or more beyond the expected value
    * - ``[15:12]``
      - retries
      - Retry count at escalation
@@ -467,10 +468,9 @@ Where requests meet
    * - Feed and fill headers in the same cycle
      - The feed header wins the slot; the fill waits for the next free slot.
    * - Append by the writer and drain of the same list
-     - The drain engine follows a link only after the writer has written it. A packet appended
-       while the drain is ending is found by the drain's closing operation, which then either
-       continues the drain from it, because the packet's cell was not yet written when the drain
-       reached it.
+     - The drain engine follows a link only after the writer has written it. When the drain
+       reaches a cell that is still being written, its closing operation finds the cell is not
+       the tail and continues the drain from it.
    * - Fill at or beyond the live edge, or for an unsynchronized channel
      - The fill is dropped and counted in ``RANGE_DROPS``. Only fills inside range 0 are taken.
    * - Late feed packet inside range 0, at its start included

@@ -200,12 +200,16 @@ sequence number and L the live edge.
    through the feed queue. With a held list, it is appended. L becomes S + 1.
 #. *Ahead, feed* (S after L). The range [L, S - 1] is opened as the last range, the packet is
    appended, L becomes S + 1 and the channel is marked in the new-gap vector. A fifth range
-   escalates the channel (reason 1) and drops the packet.
+   escalates the channel (reason 1) and drops the packet. So does a packet 2\ :sup:`15` or more
+   beyond the expected value (reason 4), because the drain compares only the low 16 bits of a
+   held packet's sequence number with its stop point.
 #. *Duplicate* (anything else). The packet is dropped and counted in ``DUPLICATES``.
 
 Whenever range 0 closes, the ranges move down by one and ``retry_count`` is cleared. If the
 channel then holds a list, ``drain_pending`` is set and the channel is queued for the drain
-engine. A packet dropped because its channel escalates is counted in ``ESCALATED_DROPS``.
+engine. A head insert that trims range 0 at its start also sets ``drain_pending`` and queues the
+drain, because the packet at the head now lies below the expected value and must leave before
+any later fill. A packet dropped because its channel escalates is counted in ``ESCALATED_DROPS``.
 
 Appending and putting at the head take hold cells. A packet of N beats takes ceil(N/4) cells,
 with N from its length field. An append into a channel with no list takes one more, for the
@@ -287,8 +291,8 @@ output. A feed packet of the channel can then never pass a drained one.
 Escalation and re-arm
 ---------------------
 
-A channel escalates when it needs a fifth range for an ahead packet, when its cells are not
-free, or when its retries run out. Escalation sets ``escalated``, sends one snapshot message and
+A channel escalates when it needs a fifth range for an ahead packet, when an ahead packet lies
+too far beyond the expected value, when its cells are not free, or when its retries run out. Escalation sets ``escalated``, sends one snapshot message and
 queues the channel for the drain engine. Only the drain engine releases a list. It finishes the
 packet already on the output, the writer stops storing any packet of the channel and links its
 current cell to that packet's sentinel, and the engine then frees every remaining cell once,
