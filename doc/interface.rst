@@ -188,7 +188,8 @@ channel. The rewinder answers with the packets on the fill stream, in any order.
      - first
      - First sequence number requested
 
-A request for more than 65,535 packets is cut to 65,535; the rest is asked for at the next retry.
+A request never covers more than 32,767 packets, because a packet that far beyond the expected
+value escalates its channel.
 
 Snapshot message
 ----------------
@@ -208,7 +209,8 @@ Snapshot message
    * - ``[11:8]``
      - reason
      - 1: a fifth range was needed, 2: no hold cell was free, 3: retries ran out, 4: a packet
-       arrived 2\ :sup:`15` or more beyond the expected value
+       arrived 2\ :sup:`15` or more beyond the expected value. When both 1 and 4 apply, the
+       reason is 1
    * - ``[15:12]``
      - retries
      - Retry count at escalation
