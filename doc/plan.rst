@@ -268,32 +268,35 @@ Drain
 -----
 
 The drain engine serves the drain-due vector round robin, one channel at a time. Its drain
-start operation returns the head and the stop point, which is the start of range 0 when a range
-is open and the live edge otherwise. From its pointer P the engine waits for P's written bit,
-reads the link entry and compares the packet's sequence number with the stop point modulo
+start operation returns the head, the tail and the stop point, which is the start of range 0
+when a range is open and the live edge otherwise. From its pointer P the engine waits for P's
+written bit (a cell before the returned tail is always written in the end), reads the link entry and compares the packet's sequence number with the stop point modulo
 2\ :sup:`16`. A packet below the stop point is read from the data macros that the writer leaves
 free, over at most two cycles for each cell, into one of two four-beat buffers, and sent to
 ``output_merge`` through the recovery queue. Each cell is freed once it has been read. At a
-packet at or beyond the stop point, or at a cell that is not written, the engine issues its
+packet at or beyond the stop point, or on reaching the returned tail, the engine issues its
 drain end operation with P and, when P was written, the packet's sequence number. The operation
 takes the stop point again from the current state and decides:
 
 - P equals the tail: the list is empty, the sentinel is freed, and ``held`` and
   ``drain_pending`` are cleared.
-- P was not written, or its packet lies below the new stop point: packets were appended or a
-  range was opened while the drain ran, so the head becomes P, ``drain_pending`` stays set, and
-  the engine goes on from P with the new stop point.
+- P is not the tail any more, or its packet lies below the new stop point: packets were
+  appended or a range was opened while the drain ran, so the head becomes P,
+  ``drain_pending`` stays set, and the engine goes on from P with the new tail and stop point.
 - Otherwise the head becomes P and ``drain_pending`` is cleared.
 
-The engine asks for its drain end operation only after its last packet has been granted the
-output. A feed packet of the channel can then never pass a drained one.
+On an escalated channel the drain end operation changes nothing and returns ``escalated``,
+and the engine releases the list from P. The engine asks for its drain end operation only after
+its last packet has been granted the output. A feed packet of the channel can then never pass a
+drained one.
 
 Escalation and re-arm
 ---------------------
 
 A channel escalates when it needs a fifth range for an ahead packet, when an ahead packet lies
-too far beyond the expected value, when its cells are not free, or when its retries run out. Escalation sets ``escalated``, sends one snapshot message and
-queues the channel for the drain engine. Only the drain engine releases a list. It finishes the
+too far beyond the expected value, when its cells are not free, or when its retries run out. Escalation sets ``escalated`` and ``drain_pending``, sends one
+snapshot message and queues the channel for the drain engine, even when it holds no list, so
+that a re-arm can never overtake a queued drain start. Only the drain engine releases a list. It finishes the
 packet already on the output, the writer stops storing any packet of the channel and links its
 current cell to that packet's sentinel, and the engine then frees every remaining cell once,
 from its own pointer up to and including the tail. Its release end operation clears ``held``
@@ -317,9 +320,11 @@ channel:
   ``rerequested`` is set.
 - Retry: when ``rerequested`` is set, it is cleared and the timer is started again without a
   request. Otherwise ``retry_count`` counts up, and when it passes ``RETRY_LIMIT`` the channel
-  escalates (reason 3); else range 0 is asked for, together with every following range that
+  escalates (reason 3) and its timer is disarmed; else range 0 is asked for, together with every following range that
   lies at most ``COALESCE_GAP`` packets beyond the previous one, and the timer is started again.
-- A channel with no range open, or escalated, sends nothing and its timer is disarmed.
+- A retry for a channel with no range open, or escalated, sends nothing and disarms the
+  timer. A new gap for such a channel sends nothing and leaves the timer alone, because the
+  timer may still be in the heap or the retry-due vector.
 
 Each request increments ``tag`` and takes one token. The issuer issues a request operation only
 when its output buffer and the heap can take the result. A full heap therefore delays requests
