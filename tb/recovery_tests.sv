@@ -1,0 +1,521 @@
+// Retry, hold buffer, heap and stall runs
+
+`timescale 1ns / 1ps
+
+module recovery_tests;
+
+  import gap_recovery_tb_pkg::*;
+
+  localparam int STALL_MARGIN = 12;
+
+  bit background_run = 0;
+  int escalations = 0;
+
+  task automatic cycles(int count);
+    gap_recovery_tb.cycles(count);
+  endtask
+
+  // In-order traffic with small gaps on channels 40 to 47, answered by the rewinder
+  task automatic background(int packets);
+    bit [31:0] number[8];
+    bit [7:0] channel;
+    int index;
+    for (int i = 0; i < 8; i++) begin
+      number[i] = 32'd5000;
+      gap_recovery_tb.rewinder.answer_mode[40 + i] = ANSWER_ALL;
+    end
+    background_run = 1;
+    for (int i = 0; i < packets && background_run; i++) begin
+      index = random_range(0, 7);
+      channel = 8'(40 + index);
+      if (synced[channel] && random_range(0, 99) < 10) begin
+        gap_recovery_tb.lose(channel, number[index], 1, random_range(4, 12));
+        number[index]++;
+      end
+      gap_recovery_tb.send(channel, number[index], random_range(4, 16), random_range(1, 16));
+      number[index]++;
+      cycles(random_range(10, 30));
+    end
+    background_run = 0;
+  endtask
+
+  // Retries run out: reason 3 after RETRY_LIMIT retries spaced by the timeout
+  task automatic retries_run_out();
+    int index;
+    int previous;
+    longint spacing;
+    note("retries: rewinder silent until the retries run out");
+    expect_escalation(30, REASON_RETRIES, 3, 16'd1);
+    gap_recovery_tb.send(30, 0);
+    gap_recovery_tb.lose(30, 1, 2);
+    gap_recovery_tb.send(30, 3);
+    gap_recovery_tb.wait_request(30, 0, index, 2000);
+    gap_recovery_tb.expect_request(index, 30, KIND_NEW_GAP, 1, 2);
+
+    // The unroll pragmas keep Verilator from copying these loops into one huge coroutine, which
+    // slows the build of every mutant.
+    /*verilator unroll_disable*/
+    for (int retry = 1; retry <= 3; retry++) begin
+      previous = index;
+      gap_recovery_tb.wait_request(30, previous + 1, index, 2000);
+      gap_recovery_tb.expect_request(index, 30, KIND_RETRY, 1, 2);
+      spacing = requests[index].cycle - requests[previous].cycle;
+      note($sformatf("retry %0d after %0d cycles", retry, spacing));
+      if (spacing < 290 || spacing > 340)
+        fail($sformatf("retry %0d came %0d cycles after the request before, timeout is 300", retry, spacing));
+    end
+    gap_recovery_tb.wait_escalated(30, 2000);
+    escalations++;
+    spacing = escalated_cycle[30] - requests[index].cycle;
+    if (spacing < 290 || spacing > 360)
+      fail($sformatf("escalation came %0d cycles after the last retry, timeout is 300", spacing));
+    cycles(200);
+    gap_recovery_tb.expect_hold_free(CELLS, "after the release of channel 30");
+
+    // Re-arm through the ring, then traffic from the new edge with the tag carried on
+    gap_recovery_tb.rewinder.answer_mode[30] = ANSWER_ALL;
+    gap_recovery_tb.rearm_channel(30, 1000);
+    gap_recovery_tb.send(30, 1000);
+    gap_recovery_tb.send(30, 999);
+    gap_recovery_tb.send(30, 1001);
+    gap_recovery_tb.lose(30, 1002);
+    gap_recovery_tb.send(30, 1003);
+    gap_recovery_tb.settle(5000, "traffic after re-arm");
+  endtask
+
+  // A re-arm of a channel with a range open waits until the range closes
+  task automatic rearm_waits();
+    bit done;
+    note("retries: re-arm waits for an open range");
+    gap_recovery_tb.send(35, 0);
+    gap_recovery_tb.lose(35, 1);
+    gap_recovery_tb.send(35, 2);
+    cycles(100);
+    done = 0;
+    fork
+      begin
+        gap_recovery_tb.rearm_channel(35, 500);
+        done = 1;
+      end
+      begin
+        cycles(250);
+        if (done)
+          fail("re-arm of channel 35 completed with a range open");
+        gap_recovery_tb.fill(35, 1);
+      end
+    join
+    gap_recovery_tb.send(35, 500);
+    gap_recovery_tb.settle(3000, "re-arm after the range closed");
+  endtask
+
+  // Index of the nth retry of a channel that asks for first
+  task automatic wait_retry(bit [7:0] channel, bit [31:0] first, int nth, output int index, input int limit = 4000);
+    int seen;
+    int waited;
+    index = -1;
+    waited = 0;
+    while (index < 0 && waited <= limit) begin
+      seen = 0;
+      foreach (requests[i])
+        if (index < 0 && requests[i].channel == channel && requests[i].kind == KIND_RETRY
+            && requests[i].first == first) begin
+          seen++;
+          if (seen == nth)
+            index = i;
+        end
+      if (index < 0) begin
+        @(posedge gap_recovery_tb.clk);
+        waited++;
+      end
+    end
+    if (index < 0)
+      fail($sformatf("channel %0d sent no retry %0d for %0d", channel, nth, first));
+  endtask
+
+  // Retries of a later range run out while the drain of the closed range 0 runs
+  task automatic escalate_in_drain();
+    int index;
+    bit [31:0] sent;
+    note("retries: escalation during a drain");
+    gap_recovery_tb.expect_hold_free(CELLS, "before the drain case");
+
+    expect_escalation(31, REASON_RETRIES, 3, 16'd7);
+    gap_recovery_tb.send(31, 0);
+    gap_recovery_tb.lose(31, 1);
+    for (int i = 2; i <= 6; i++)
+      gap_recovery_tb.send(31, i, 64, 16);
+    gap_recovery_tb.lose(31, 7);
+    gap_recovery_tb.send(31, 8);
+    gap_recovery_tb.send(36, 0);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(50);
+
+    // Drain slowly so that the four timeouts of range [7, 7] end inside it
+    gap_recovery_tb.sink.ready_percent = 10;
+    gap_recovery_tb.fill(31, 1);
+    wait_retry(31, 7, 2, index);
+
+    // Another channel holds cells while the list of channel 31 is released
+    gap_recovery_tb.lose(36, 1);
+    for (int i = 2; i <= 4; i++)
+      gap_recovery_tb.send(36, i, 8, 16);
+    gap_recovery_tb.wait_escalated(31, 2000);
+    escalations++;
+    sent = next_out[31];
+    note($sformatf("channel 31 escalated with output up to %0d", sent - 1));
+    if (sent > 6)
+      fail("channel 31 drained every packet before it escalated, so the case did not hit a drain");
+    cycles(100);
+    gap_recovery_tb.fill(36, 1);
+    gap_recovery_tb.sink.ready_percent = 100;
+    gap_recovery_tb.settle(20_000, "drain case");
+    if (next_out[31] > sent + 2)
+      fail($sformatf("channel 31 sent packets up to %0d after it escalated at %0d", next_out[31] - 1, sent));
+    gap_recovery_tb.expect_hold_free(CELLS, "after the drain case");
+  endtask
+
+  // Retries run out while the writer stores a long feed packet and a long fill put at the head
+  task automatic escalate_in_write();
+    int index;
+    int waited;
+    note("retries: escalation during a long write");
+    gap_recovery_tb.expect_hold_free(CELLS, "before the write case");
+    fork
+      background(300);
+    join_none
+
+    expect_escalation(32, REASON_RETRIES, 3, 16'd1);
+    expect_escalation(34, REASON_RETRIES, 3, 16'd1);
+    gap_recovery_tb.send(32, 0);
+    gap_recovery_tb.send(33, 0);
+    gap_recovery_tb.send(34, 0);
+    gap_recovery_tb.lose(32, 1);
+    gap_recovery_tb.send(32, 2);
+    gap_recovery_tb.lose(34, 1);
+    gap_recovery_tb.lose(34, 2, 1, 128, 3);
+    gap_recovery_tb.lose(34, 3);
+    gap_recovery_tb.send(34, 4);
+
+    // A third channel holds cells from the second retry on
+    wait_retry(32, 1, 2, index);
+    gap_recovery_tb.lose(33, 1);
+    for (int i = 2; i <= 5; i++)
+      gap_recovery_tb.send(33, i, 16, 5);
+
+    // Start each long write 64 cycles before the retry that escalates
+    wait_retry(32, 1, 3, index);
+    gap_recovery_tb.send(32, 3, 128, 9, 0, requests[index].cycle + 300 - 64);
+    wait_retry(34, 1, 3, index);
+    gap_recovery_tb.fill(34, 2, requests[index].cycle + 300 - 64);
+
+    gap_recovery_tb.wait_escalated(32, 2000);
+    gap_recovery_tb.wait_escalated(34, 2000);
+    escalations += 2;
+    waited = 0;
+    while (!(feed_last_cycle.exists(key(32, 3)) && fill_last_cycle.exists(key(34, 2))) && waited < 2000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+    end
+    expect_inside_write(32, 3, 0, "channel 32 feed packet of 128 beats");
+    expect_inside_write(34, 2, 1, "channel 34 fill of 128 beats put at the head");
+    cycles(150);
+    gap_recovery_tb.fill(33, 1);
+    background_run = 0;
+    gap_recovery_tb.settle(20_000, "write case");
+    gap_recovery_tb.expect_hold_free(CELLS, "after the write case");
+  endtask
+
+  // An escalation must fall between a packet's first and last beat at the ingress
+  function automatic void expect_inside_write(bit [7:0] channel, bit [31:0] number, bit fill, string what);
+    longint first;
+    longint last;
+    if (fill) begin
+      first = fill_first_cycle.exists(key(channel, number)) ? fill_first_cycle[key(channel, number)] : -1;
+      last = fill_last_cycle.exists(key(channel, number)) ? fill_last_cycle[key(channel, number)] : -1;
+    end else begin
+      first = feed_first_cycle.exists(key(channel, number)) ? feed_first_cycle[key(channel, number)] : -1;
+      last = feed_last_cycle.exists(key(channel, number)) ? feed_last_cycle[key(channel, number)] : -1;
+    end
+    note($sformatf("%s: beats taken from cycle %0d to %0d, snapshot message at %0d", what, first, last,
+                   escalated_cycle[channel]));
+    if (first < 0 || escalated_cycle[channel] < first || escalated_cycle[channel] > last + 8)
+      fail($sformatf("%s: the escalation did not fall inside the write", what));
+  endfunction
+
+  task automatic retries();
+    gap_recovery_tb.configure(.prescaler(1), .timeout(300), .retry_limit(3));
+    escalation_grace = 5000;
+
+    // Let the tick that was running at the old prescaler end before timing anything
+    cycles(1000);
+    retries_run_out();
+    rearm_waits();
+    escalate_in_drain();
+    escalate_in_write();
+    gap_recovery_tb.check_counters(.escalations(escalations), .snap_lost(0));
+  endtask
+
+  // Hold buffer full, then held packets drained at once under full-rate feed
+  task automatic hold();
+    bit [31:0] number[8];
+    bit [31:0] in_order[32];
+    bit [7:0] channel;
+    longint beats;
+    longint span;
+    int stall_limit;
+    longint group_start;
+    int group_beats;
+    int length;
+
+    note("hold: filling the hold buffer");
+    gap_recovery_tb.configure(.prescaler(1), .timeout(3000), .retry_limit(7));
+    gap_recovery_tb.send(50, 0);
+    gap_recovery_tb.lose(50, 1);
+    for (int i = 2; i <= 8; i++)
+      gap_recovery_tb.send(50, i, 128, 16);
+    gap_recovery_tb.send_run(51, 0, 4);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(50);
+    gap_recovery_tb.expect_hold_free(CELLS - 225, "with seven 128-beat packets held");
+    expect_escalation(50, REASON_HOLD_FULL, 0, 16'd1);
+    gap_recovery_tb.send(50, 9, 128, 16);
+    gap_recovery_tb.send_run(51, 4, 4);
+    gap_recovery_tb.wait_escalated(50, 2000);
+    cycles(600);
+    gap_recovery_tb.expect_hold_free(CELLS, "after the release");
+    gap_recovery_tb.rearm_channel(50, 2000);
+    gap_recovery_tb.expect_hold_free(CELLS, "after the re-arm");
+    gap_recovery_tb.rewinder.answer_mode[50] = ANSWER_ALL;
+    gap_recovery_tb.send_run(50, 2000, 3);
+    gap_recovery_tb.lose(50, 2003);
+    gap_recovery_tb.send(50, 2004, 128);
+    gap_recovery_tb.settle(5000, "traffic after the re-arm");
+
+    // Bursts of 5-beat packets held on four channels at a time among full-rate in-order feed
+    note("hold: 5-beat packets held and drained under full-rate feed");
+    for (int i = 0; i < 8; i++) begin
+      gap_recovery_tb.rewinder.answer_mode[60 + i] = ANSWER_ALL;
+      gap_recovery_tb.send(8'(60 + i), 0, 5);
+      number[i] = 1;
+    end
+    for (int i = 0; i < 32; i++)
+      in_order[i] = 0;
+    gap_recovery_tb.rewinder.delay_min = 30;
+    gap_recovery_tb.rewinder.delay_max = 90;
+    gap_recovery_tb.wait_feed_idle();
+    gap_recovery_tb.settle(2000, "hold stress set-up");
+
+    // Each burst runs at one beat per cycle; the pause after it lets the drains catch up,
+    // because the fills add output beats that a full-rate feed never leaves free.
+    group_start = cycle + 20;
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 16; group++) begin
+      group_beats = 0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        channel = 8'(60 + (group % 2) * 4 + i);
+        gap_recovery_tb.lose(channel, number[channel - 60], 1, 5, 7);
+        number[channel - 60]++;
+      end
+      /*verilator unroll_disable*/
+      for (int step = 0; step < 24; step++) begin
+        if (step % 6 == 0) begin
+          /*verilator unroll_disable*/
+          for (int i = 0; i < 4; i++) begin
+            channel = 8'(60 + (group % 2) * 4 + i);
+            gap_recovery_tb.send(channel, number[channel - 60], 5, random_range(1, 16), 0,
+                                 group_beats == 0 ? group_start : 0);
+            number[channel - 60]++;
+            group_beats += 5;
+          end
+        end
+        channel = 8'(random_range(0, 31));
+        length = random_range(4, 8);
+        gap_recovery_tb.send(100 + channel, in_order[channel], length, random_range(1, 16));
+        in_order[channel]++;
+        group_beats += length;
+      end
+      group_start += group_beats + 120;
+    end
+    gap_recovery_tb.feed.open_window();
+    gap_recovery_tb.wait_feed_idle();
+    gap_recovery_tb.feed.close_window();
+    beats = gap_recovery_tb.feed.window_beats;
+    span = gap_recovery_tb.feed.window_last - gap_recovery_tb.feed.window_first + 1;
+    stall_limit = 5 + STALL_MARGIN;
+    note($sformatf("hold stress: %0d beats in %0d cycles, longest feed_tready low %0d cycles, longest beat held back %0d cycles (limit %0d)",
+                   beats, span, gap_recovery_tb.feed.ready_low_worst, gap_recovery_tb.feed.stall_worst, stall_limit));
+    if (gap_recovery_tb.feed.ready_low_worst > stall_limit)
+      fail($sformatf("feed_tready low for %0d cycles with 5-beat recovery packets", gap_recovery_tb.feed.ready_low_worst));
+    gap_recovery_tb.settle(20_000, "hold stress");
+    gap_recovery_tb.check_counters(.escalations(1), .snap_lost(0));
+  endtask
+
+  // Stale timers fill the heap; new gaps must wait for entries and none escalates
+  task automatic heap();
+    bit [31:0] count;
+    int first_requests;
+    int closed_late;
+    longint start;
+    bit [7:0] channel;
+
+    // Pace the channels so that the output carries each gap's packets, fill and drain
+    note("heap: gaps opened and closed on every channel");
+    gap_recovery_tb.configure(.prescaler(1), .timeout(10_000), .retry_limit(3));
+    gap_recovery_tb.rewinder.set_mode(ANSWER_ALL);
+    gap_recovery_tb.rewinder.delay_min = 20;
+    gap_recovery_tb.rewinder.delay_max = 40;
+    closed_late = 0;
+    start = cycle + 10;
+    for (int index = 0; index < 256 + 8; index++) begin
+      if (index < 256) begin
+        gap_recovery_tb.send(8'(index), 0, 4, 16, 0, start + 24 * index);
+        gap_recovery_tb.lose(8'(index), 1);
+        gap_recovery_tb.send(8'(index), 2);
+      end
+      while (cycle < start + 24 * index + 24)
+        @(posedge gap_recovery_tb.clk);
+
+      // A channel still waiting for its request gets the lost packet late on the feed, so that
+      // waiting channels do not fill the hold buffer when the heap holds only 127 timers.
+      if (index >= 8 && gap_recovery_tb.request_count(8'(index - 8)) == 0) begin
+        gap_recovery_tb.send(8'(index - 8), 1);
+        closed_late++;
+      end
+    end
+    gap_recovery_tb.wait_feed_idle();
+    cycles(300);
+    gap_recovery_tb.read_register(REG_HEAP_COUNT, count);
+    first_requests = requests.size();
+    note($sformatf("HEAP_COUNT %0d with %0d requests sent, %0d gaps closed by a late feed packet", count,
+                   first_requests, closed_late));
+    if (count != 127 && count != 255)
+      fail($sformatf("HEAP_COUNT %0d with a stale timer on every channel, expected a full heap of 127 or 255", count));
+    if (first_requests != count || closed_late != 256 - count)
+      fail($sformatf("%0d requests sent and %0d channels waiting with %0d timers in the heap", first_requests,
+                     closed_late, count));
+
+    // New gaps on the last 64 channels, among them those that were left without a timer
+    note("heap: new gaps while the heap is full");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 64; index++) begin
+      channel = 8'(255 - index);
+      gap_recovery_tb.send(channel, 3);
+      gap_recovery_tb.lose(channel, 4);
+      gap_recovery_tb.send(channel, 5);
+    end
+    gap_recovery_tb.wait_feed_idle();
+    cycles(500);
+    if (requests.size() != first_requests)
+      note($sformatf("%0d requests went out while the heap was full", requests.size() - first_requests));
+    gap_recovery_tb.settle(40_000, "heap traffic");
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 64; index++)
+      if (gap_recovery_tb.request_count(8'(255 - index)) == 0)
+        fail($sformatf("channel %0d never sent a request for its new gap", 255 - index));
+
+    // Every timer runs out at last
+    cycles(25_000);
+    gap_recovery_tb.read_register(REG_HEAP_COUNT, count);
+    note($sformatf("HEAP_COUNT %0d after the timeouts", count));
+    if (count != 0)
+      fail($sformatf("HEAP_COUNT %0d after every timer ran out", count));
+    gap_recovery_tb.check_counters(.escalations(0));
+    gap_recovery_tb.check_conservation();
+  endtask
+
+  // Rewinder link held low past the tick wrap, then the snapshot link held low
+  task automatic stall();
+    int index;
+
+    note("stall: rewind_ready low for more than 2^19 ticks");
+    gap_recovery_tb.configure(.prescaler(1), .timeout(1000), .retry_limit(3));
+    gap_recovery_tb.rewinder.set_mode(ANSWER_ALL);
+    gap_recovery_tb.rewinder.hold_low = 1;
+    /*verilator unroll_disable*/
+    for (int channel = 70; channel < 78; channel++) begin
+      gap_recovery_tb.send(8'(channel), 0);
+      gap_recovery_tb.lose(8'(channel), 1);
+      gap_recovery_tb.send(8'(channel), 2);
+      if (channel < 74) begin
+        gap_recovery_tb.lose(8'(channel), 3, 2);
+        gap_recovery_tb.send(8'(channel), 5);
+      end
+    end
+    cycles(1 << 19);
+    cycles(20_000);
+    note($sformatf("stall: releasing rewind_ready, %0d requests so far", requests.size()));
+    gap_recovery_tb.rewinder.hold_low = 0;
+    gap_recovery_tb.settle(30_000, "ranges after the rewinder stall");
+
+    note("stall: snap_ready low during 20 escalations");
+    gap_recovery_tb.snapshot.hold_low = 1;
+    /*verilator unroll_disable*/
+    for (int channel = 180; channel < 200; channel++) begin
+      gap_recovery_tb.rewinder.answer_mode[channel] = ANSWER_NONE;
+      if (channel < 196)
+        expect_escalation(8'(channel), REASON_FIFTH_RANGE, 0, 16'd1);
+      else
+        expect_escalation(8'(channel));
+      gap_recovery_tb.send(8'(channel), 0);
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 5; k++) begin
+        gap_recovery_tb.lose(8'(channel), 32'(2 * k + 1));
+        gap_recovery_tb.send(8'(channel), 32'(2 * k + 2));
+      end
+      gap_recovery_tb.wait_feed_idle();
+      cycles(30);
+    end
+    cycles(500);
+    gap_recovery_tb.expect_register(REG_ESCALATIONS, 20, "ESCALATIONS");
+    gap_recovery_tb.expect_register(REG_SNAP_LOST, 4, "SNAP_LOST");
+    index = snapshots.size();
+    gap_recovery_tb.snapshot.hold_low = 0;
+    cycles(200);
+    if (snapshots.size() - index != 16)
+      fail($sformatf("%0d snapshot messages came after the link was released, expected 16", snapshots.size() - index));
+    for (int i = index; i < snapshots.size(); i++)
+      if (snapshots[i].channel != 180 + i - index)
+        fail($sformatf("snapshot message %0d is for channel %0d, expected %0d", i - index, snapshots[i].channel,
+                       180 + i - index));
+    /*verilator unroll_disable*/
+    for (int channel = 196; channel < 200; channel++)
+      mark_escalated(8'(channel));
+    cycles(200);
+    gap_recovery_tb.check_counters(.escalations(20), .snap_lost(4));
+  endtask
+
+  // Start the run that the top selects
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "retries") begin
+      retries();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "hold") begin
+      hold();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "heap") begin
+      heap();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "stall") begin
+      stall();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+endmodule
