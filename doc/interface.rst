@@ -213,7 +213,7 @@ Snapshot message
        reason is 1
    * - ``[15:12]``
      - retries
-     - Retry count at escalation
+     - Retries sent for range 0 before the escalation (``RETRY_LIMIT`` for reason 3)
    * - ``[31:16]``
      - sequence
      - Low 16 bits of the expected sequence number at escalation
@@ -296,7 +296,9 @@ word. The node holds one access at a time.
      - Fetch: no access since the node's reset
 
 The data word of a fetch returns the read data after a completed read and zero otherwise. The
-data word of every other frame is passed on unchanged.
+data word of every other frame is passed on unchanged. A fetch always returns the state of the
+last access, also while the core is not ready, and a repeated fetch returns the same. After
+``ring_rst_n`` rises, the first valid word that the node sees is taken as a header.
 
 Registers
 ---------
@@ -332,7 +334,8 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``PRESCALER``
      - RW
      - 900
-     - Clock cycles per tick, bits [15:0]. A value of 0 is taken as 1
+     - Clock cycles per tick, bits [15:0]. A value of 0 is taken as 1. A new value takes
+       effect from the next tick
    * - 0x004
      - ``RETRY_LIMIT``
      - RW
@@ -358,7 +361,8 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``REARM_CHANNEL``
      - WO
      -
-     - Writing bits [7:0] re-arms that channel with the live edge in ``REARM_EDGE``
+     - Writing bits [7:0] re-arms that channel with the live edge in ``REARM_EDGE``. A read
+       ends with ADDRESS_ERROR
    * - 0x011
      - ``REARM_EDGE``
      - RW
@@ -368,7 +372,7 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``STATE_CHANNEL``
      - RW
      - 0
-     - Channel whose state word ``STATE_LOW`` and ``STATE_HIGH`` return
+     - Channel, bits [7:0], whose state word ``STATE_LOW`` and ``STATE_HIGH`` return
    * - 0x013
      - ``STATE_LOW``
      - RO
@@ -384,12 +388,12 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``FEED_PACKETS``
      - RO
      - 0
-     - Feed headers accepted
+     - Feed headers accepted, without those dropped for a bad length
    * - 0x021
      - ``FILL_PACKETS``
      - RO
      - 0
-     - Fill headers accepted
+     - Fill headers accepted, without those dropped for a bad length
    * - 0x022
      - ``OUT_PACKETS``
      - RO
