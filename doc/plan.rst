@@ -287,7 +287,8 @@ takes the stop point again from the current state and decides:
 
 On an escalated channel the drain end operation changes nothing and returns ``escalated``,
 and the engine releases the list from P. The engine asks for its drain end operation only after
-its last packet has been granted the output. A feed packet of the channel can then never pass a
+its last packet has been granted the output, which is when ``output_merge`` starts it, whether
+or not ``out_tready`` is high. A feed packet of the channel can then never pass a
 drained one.
 
 Escalation and re-arm
