@@ -74,7 +74,7 @@ module channel_update (
   input  [7:0]   spare_cell_0,
   input  [7:0]   spare_cell_1,
   output [1:0]   alloc_take,
-  output [4:0]   alloc_reserve,
+  output [5:0]   alloc_cells,
   output         packet_valid,
   output         packet_fill,
   output [7:0]   packet_channel,
@@ -118,6 +118,52 @@ module channel_update (
   localparam logic [3:0] REASON_RETRIES = 4'd3;
   localparam logic [3:0] REASON_FAR     = 4'd4;
 
+  // Unsigned a < b, from 4-bit groups combined in a three-level tree
+  function automatic logic less_than(input logic [31:0] a, input logic [31:0] b);
+    logic [7:0] less;
+    logic [7:0] same;
+    logic [3:0] less_pair;
+    logic [3:1] same_pair;
+    logic       less_high;
+    logic       same_high;
+    logic       less_low;
+    for (int g = 0; g < 8; g++) begin
+      less[g] = a[4*g +: 4] < b[4*g +: 4];
+      same[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    for (int g = 0; g < 4; g++) begin
+      less_pair[g] = less[2*g+1] || (same[2*g+1] && less[2*g]);
+    end
+    for (int g = 1; g < 4; g++) begin
+      same_pair[g] = same[2*g+1] && same[2*g];
+    end
+    less_high = less_pair[3] || (same_pair[3] && less_pair[2]);
+    same_high = same_pair[3] && same_pair[2];
+    less_low = less_pair[1] || (same_pair[1] && less_pair[0]);
+    return less_high || (same_high && less_low);
+  endfunction
+
+  // Sign of a - b modulo 2^32, set when a lies behind b
+  function automatic logic behind(input logic [31:0] a, input logic [31:0] b);
+    return a[31] ^ b[31] ^ less_than({1'b0, a[30:0]}, {1'b0, b[30:0]});
+  endfunction
+
+  // Bits of a - b from bit "split" up are not all zero. The high parts are compared with and
+  // without the borrow of the low parts, so that no carry runs through all 32 bits.
+  function automatic logic high_differs(input logic [31:0] a, input logic [31:0] b, input int split);
+    logic [31:0] low_mask;
+    logic [31:0] a_high;
+    logic [31:0] b_high;
+    logic [31:0] b_next;
+    logic        borrow;
+    low_mask = (32'd1 << split) - 32'd1;
+    a_high = a >> split;
+    b_high = b >> split;
+    b_next = (b_high + 32'd1) & (32'hffff_ffff >> split);
+    borrow = less_than(a & low_mask, b & low_mask);
+    return borrow ? (a_high != b_next) : (a_high != b_high);
+  endfunction
+
   // Initialisation and slot phase
   logic       phase;
   logic       ready_q;
@@ -138,6 +184,8 @@ module channel_update (
   logic [7:0]       s_channel;
   logic [31:0]      s_operand;
   logic [4:0]       s_reserve;
+  logic [5:0]       s_need_one;
+  logic [5:0]       s_need_two;
   logic [63:0]      s_state;
   logic [255:0]     s_ranges;
   logic             s_direct;
@@ -150,9 +198,9 @@ module channel_update (
   logic             s_far;
   logic             s_pointer_tail;
   logic             s_below_stop;
-  logic [3:0]       s_length_saturated;
+  logic [3:0]       s_length_high;
   logic [15:0]      s_length_low [4];
-  logic [3:1]       s_span_saturated;
+  logic [3:1]       s_span_high;
   logic [15:0]      s_span_low [4];
   logic [3:1]       s_gap_small;
   logic [8:0]       s_gap_low [4];
@@ -276,25 +324,23 @@ module channel_update (
     if (take_feed) begin
       grant_channel = feed_channel;
       grant_operand = feed_sequence;
-      grant_length = feed_length;
     end else if (request_ready) begin
       grant_channel = request_channel;
       grant_operand = feed_sequence;
-      grant_length = feed_length;
     end else if (drain_ready) begin
       grant_channel = drain_channel;
       grant_operand = {drain_sequence, 7'd0, drain_written, drain_pointer};
-      grant_length = feed_length;
     end else if (command_ready) begin
       grant_channel = command_channel;
       grant_operand = command_edge;
-      grant_length = feed_length;
     end else begin
       grant_channel = fill_channel;
       grant_operand = fill_sequence;
-      grant_length = fill_length;
     end
   end
+
+  // Reserve the cells of a header past its first, from its length field
+  assign grant_length = take_feed ? feed_length : fill_length;
 
   // Register the operation for D, marking a bypass from the operation now in S
   always_ff @(posedge clk) begin
@@ -385,53 +431,53 @@ module channel_update (
   end
 
   // Compare the sequence number with the ranges and the live edge
-  logic [31:0] from_start [4];
-  logic [31:0] to_end [4];
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] from_live;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  covered;
-  logic        in_other;
+  logic [3:0] covered;
+  logic       in_other;
   always_comb begin
     in_other = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      from_start[i] = sequence_number - start[i];
-      to_end[i] = finish[i] - sequence_number;
-      covered[i] = !from_start[i][31] && !to_end[i][31];
+      covered[i] = !behind(sequence_number, start[i]) && !behind(finish[i], sequence_number);
       if (i > 0 && 3'(i) < count && covered[i]) begin
         in_other = 1'b1;
       end
     end
   end
 
-  assign from_live = sequence_number - live;
-
   logic eq_live;
   logic ahead;
   logic far;
   assign eq_live = sequence_number == live;
-  assign ahead = !from_live[31] && !eq_live;
-  assign far = (count != 3'd0) ? (from_start[0][31:15] != 17'd0) : (from_live[31:15] != 17'd0);
+  assign ahead = !behind(sequence_number, live) && !eq_live;
+  assign far = (count != 3'd0) ? high_differs(sequence_number, start[0], 15) : high_differs(sequence_number, live, 15);
 
-  // Size the requests
-  logic [31:0] length_diff [4];
-  logic [31:0] span_diff [4];
-  logic [31:0] gap_diff [4];
+  // Size the requests: low bits of each difference, and whether its high bits are set
+  logic [15:0] length_low [4];
+  logic [3:0]  length_high;
+  logic [15:0] span_low [4];
+  logic [3:1]  span_high;
+  logic [8:0]  gap_low [4];
+  logic [3:1]  gap_small;
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      length_diff[i] = finish[i] - start[i];
-      span_diff[i] = finish[i] - start[0];
-      gap_diff[i] = (i > 0) ? start[i] - finish[(i + 3) % 4] : 32'd0;
+      length_low[i] = finish[i][15:0] - start[i][15:0];
+      length_high[i] = high_differs(finish[i], start[i], 16);
+      span_low[i] = finish[i][15:0] - start[0][15:0];
+      gap_low[i] = (i > 0) ? start[i][8:0] - finish[(i + 3) % 4][8:0] : 9'd0;
+    end
+    for (int i = 1; i < 4; i++) begin
+      span_high[i] = high_differs(finish[i], start[0], 16);
+      gap_small[i] = !high_differs(start[i], finish[i - 1], 9);
     end
   end
 
   // Place the drain pointer against the stop point
   logic [15:0] stop_point;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] from_stop;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] pointer_sequence;
+  logic        below_stop;
   assign stop_point = (count != 3'd0) ? start[0][15:0] : live[15:0];
-  assign from_stop = d_operand[31:16] - stop_point;
+  assign pointer_sequence = d_operand[31:16];
+  assign below_stop = pointer_sequence[15] ^ stop_point[15] ^
+                      less_than({17'd0, pointer_sequence[14:0]}, {17'd0, stop_point[14:0]});
 
   // Register the decision for S
   logic d_gate_clock;
@@ -455,6 +501,8 @@ module channel_update (
     s_channel <= d_channel;
     s_operand <= d_operand;
     s_reserve <= d_reserve;
+    s_need_one <= 6'(d_reserve) + 6'd1;
+    s_need_two <= 6'(d_reserve) + 6'd2;
     s_state <= word;
     s_ranges <= ranges;
     s_direct <= d_kind[K_FEED] && !word[60] && (word[63] || (eq_live && !word[58]));
@@ -466,16 +514,14 @@ module channel_update (
     s_ahead <= ahead;
     s_far <= far;
     s_pointer_tail <= d_operand[7:0] == word[47:40];
-    s_below_stop <= d_operand[8] && from_stop[15];
+    s_below_stop <= d_operand[8] && below_stop;
+    s_length_high <= length_high;
+    s_span_high <= span_high;
+    s_gap_small <= gap_small;
     for (int i = 0; i < 4; i++) begin
-      s_length_saturated[i] <= length_diff[i][31:16] != 16'd0 || length_diff[i][15:0] == 16'hffff;
-      s_length_low[i] <= length_diff[i][15:0];
-      s_span_low[i] <= span_diff[i][15:0];
-      s_gap_low[i] <= gap_diff[i][8:0];
-    end
-    for (int i = 1; i < 4; i++) begin
-      s_span_saturated[i] <= span_diff[i][31:16] != 16'd0 || span_diff[i][15:0] == 16'hffff;
-      s_gap_small[i] <= gap_diff[i][31:9] == 23'd0;
+      s_length_low[i] <= length_low[i];
+      s_span_low[i] <= span_low[i];
+      s_gap_low[i] <= gap_low[i];
     end
   end
 
@@ -517,10 +563,10 @@ module channel_update (
   logic [KINDS-1:0] kind;
   assign kind = s_valid ? s_kind : '0;
 
-  logic [31:0] seq_plus;
-  logic [31:0] seq_minus;
-  assign seq_plus = s_operand + 32'd1;
-  assign seq_minus = s_operand - 32'd1;
+  logic [31:0] number_plus;
+  logic [31:0] number_minus;
+  assign number_plus = s_operand + 32'd1;
+  assign number_minus = s_operand - 32'd1;
 
   // Classify the header
   logic is_header;
@@ -576,19 +622,25 @@ module channel_update (
 
   // Allocate hold cells
   logic       want_cells;
+  logic       two_cells;
   logic [1:0] now_cells;
   logic [5:0] need_cells;
+  logic       enough_one;
+  logic       enough_two;
   logic       enough;
   logic       allocate;
   logic       no_cells;
   assign want_cells = head_insert || append_live || append_ahead;
-  assign now_cells = (append_ahead && !held) ? 2'd2 : 2'd1;
-  assign need_cells = 6'(now_cells) + 6'(s_reserve);
-  assign enough = cells_available >= 9'(need_cells) && spare_count >= 3'(now_cells);
+  assign two_cells = append_ahead && !held;
+  assign now_cells = two_cells ? 2'd2 : 2'd1;
+  assign need_cells = two_cells ? s_need_two : s_need_one;
+  assign enough_one = cells_available >= 9'(s_need_one) && spare_count != 3'd0;
+  assign enough_two = cells_available >= 9'(s_need_two) && spare_count[2:1] != 2'd0;
+  assign enough = two_cells ? enough_two : enough_one;
   assign allocate = want_cells && enough;
   assign no_cells = want_cells && !enough;
   assign alloc_take = allocate ? now_cells : 2'd0;
-  assign alloc_reserve = allocate ? s_reserve : 5'd0;
+  assign alloc_cells = allocate ? need_cells : 6'd0;
 
   logic insert_go;
   logic append_go;
@@ -640,17 +692,21 @@ module channel_update (
   logic [15:0] request_count;
   logic [31:0] request_first;
   logic [3:0]  tag_next;
+  logic count_high;
   always_comb begin
     if (kind[K_RETRY]) begin
       request_first = old_start[0];
-      count_saturated = (span_last == 2'd0) ? s_length_saturated[0] : s_span_saturated[span_last];
+      count_high = (span_last == 2'd0) ? s_length_high[0] : s_span_high[span_last];
       count_low = s_span_low[span_last];
     end else begin
       request_first = old_start[last_range];
-      count_saturated = s_length_saturated[last_range];
+      count_high = s_length_high[last_range];
       count_low = s_length_low[last_range];
     end
   end
+
+  // Cut a request of more than 65,535 packets
+  assign count_saturated = count_high || count_low == 16'hffff;
 
   assign request_count = count_saturated ? 16'hffff : count_low + 16'd1;
   assign tag_next = old_tag + 4'd1;
@@ -691,12 +747,12 @@ module channel_update (
         new_end[i] = old_end[i + 1];
       end
     end else if (trim_start) begin
-      new_start[0] = seq_plus;
+      new_start[0] = number_plus;
     end else if (trim_end) begin
-      new_end[0] = seq_minus;
+      new_end[0] = number_minus;
     end else if (split) begin
-      new_end[0] = seq_minus;
-      new_start[1] = seq_plus;
+      new_end[0] = number_minus;
+      new_start[1] = number_plus;
       new_end[1] = old_end[0];
       for (int i = 2; i < 4; i++) begin
         new_start[i] = old_start[i - 1];
@@ -704,7 +760,7 @@ module channel_update (
       end
     end else if (new_range) begin
       new_start[old_count[1:0]] = old_live;
-      new_end[old_count[1:0]] = seq_minus;
+      new_end[old_count[1:0]] = number_minus;
     end
   end
 
@@ -714,7 +770,7 @@ module channel_update (
   assign write_high = close || split || (new_range && old_count[1]);
 
   // Form the new state word
-  logic [31:0] new_live;
+  logic [31:0] new_valid;
   logic [7:0]  new_head;
   logic [7:0]  new_tail;
   logic [2:0]  new_retries;
@@ -735,11 +791,11 @@ module channel_update (
   assign start_pending = !pending && ((close && held) || (insert_go && s_eq_start) || escalate);
 
   always_comb begin
-    new_live = old_live;
+    new_valid = old_live;
     if (direct || append_go) begin
-      new_live = seq_plus;
+      new_valid = number_plus;
     end else if (rearm_go) begin
-      new_live = s_operand;
+      new_valid = s_operand;
     end
   end
 
@@ -818,7 +874,7 @@ module channel_update (
     w_kind <= s_kind;
     w_channel <= s_channel;
     w_state <= {new_unsynchronized, new_rerequested, new_armed, new_escalated, new_pending, new_held,
-                new_count, new_tag, new_retries, new_tail, new_head, new_live};
+                new_count, new_tag, new_retries, new_tail, new_head, new_valid};
     for (int i = 0; i < 4; i++) begin
       w_ranges[64*i +: 32] <= new_start[i];
       w_ranges[64*i+32 +: 32] <= new_end[i];
@@ -848,44 +904,41 @@ module channel_update (
   end
 
   // Send the results
-  logic w_live;
-  assign w_live = w_valid;
-
-  assign feed_result_valid = (s_valid && s_kind[K_FEED] && s_direct) || (w_live && w_kind[K_FEED] && !w_direct);
+  assign feed_result_valid = (s_valid && s_kind[K_FEED] && s_direct) || (w_valid && w_kind[K_FEED] && !w_direct);
   assign feed_result_direct = s_valid && s_kind[K_FEED] && s_direct;
-  assign feed_result_hold = w_live && w_kind[K_FEED] && w_hold;
+  assign feed_result_hold = w_valid && w_kind[K_FEED] && w_hold;
 
-  assign fill_result_valid = w_live && w_kind[K_FILL];
-  assign fill_result_direct = w_live && w_kind[K_FILL] && w_direct;
-  assign fill_result_hold = w_live && w_kind[K_FILL] && w_hold;
-  assign fill_result_wait = w_live && w_kind[K_FILL] && w_wait;
+  assign fill_result_valid = w_valid && w_kind[K_FILL];
+  assign fill_result_direct = w_valid && w_kind[K_FILL] && w_direct;
+  assign fill_result_hold = w_valid && w_kind[K_FILL] && w_hold;
+  assign fill_result_wait = w_valid && w_kind[K_FILL] && w_wait;
 
-  assign request_result_valid = w_live && (w_kind[K_GAP] || w_kind[K_RETRY]);
+  assign request_result_valid = w_valid && (w_kind[K_GAP] || w_kind[K_RETRY]);
   assign request_result_send = w_send;
   assign request_result_word = w_request;
   assign request_result_start_timer = w_start_timer;
   assign request_result_channel = w_channel;
-  assign gap_valid = w_live && w_gap;
+  assign gap_valid = w_valid && w_gap;
   assign gap_channel = w_channel;
-  assign escalate_valid = w_live && w_escalate;
+  assign escalate_valid = w_valid && w_escalate;
   assign escalate_message = w_message;
   assign escalate_tail = w_state[47:40];
 
-  assign command_result_valid = w_live && (w_kind[K_REARM] || w_kind[K_READ]);
+  assign command_result_valid = w_valid && (w_kind[K_REARM] || w_kind[K_READ]);
   assign command_result_wait = w_wait;
   assign command_result_state = w_state;
 
-  assign drain_result_valid = w_live && (w_kind[K_START] || w_kind[K_END] || w_kind[K_RELEASE]);
+  assign drain_result_valid = w_valid && (w_kind[K_START] || w_kind[K_END] || w_kind[K_RELEASE]);
   assign drain_result_kind = w_end_kind;
   assign drain_result_held = w_state[58];
   assign drain_result_escalated = w_state[60];
   assign drain_result_head = w_state[39:32];
   assign drain_result_tail = w_state[47:40];
   assign drain_result_stop = w_stop;
-  assign drain_due_valid = w_live && w_queue_drain;
+  assign drain_due_valid = w_valid && w_queue_drain;
   assign drain_due_channel = w_channel;
 
-  assign packet_valid = w_live && w_hold;
+  assign packet_valid = w_valid && w_hold;
   assign packet_fill = w_kind[K_FILL];
   assign packet_channel = w_channel;
   assign packet_first_cell = w_first_cell;
@@ -893,9 +946,9 @@ module channel_update (
   assign packet_sequence = w_sequence;
   assign packet_reserve = w_reserve;
 
-  assign count_duplicate = w_live && w_duplicate;
-  assign count_range_drop = w_live && w_range_drop;
-  assign count_escalation = w_live && w_escalate;
-  assign count_escalated_drop = w_live && w_escalated_drop;
+  assign count_duplicate = w_valid && w_duplicate;
+  assign count_range_drop = w_valid && w_range_drop;
+  assign count_escalation = w_valid && w_escalate;
+  assign count_escalated_drop = w_valid && w_escalated_drop;
 
 endmodule

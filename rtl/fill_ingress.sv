@@ -312,14 +312,15 @@ module fill_ingress (
     end
   end
 
-  // Hold tready low for FIFO space, header spacing and the header limit
+  // Hold tready low for FIFO space, header spacing and the header limit. The beat leaving
+  // this cycle is not counted, so that tready does not wait on the output merge.
   logic space_ok;
   logic spacing_block;
   logic header_block;
   logic ready_next;
-  assign space_ok = (fill_next + 4'(ready_q)) <= 4'(DEPTH - 1);
+  assign space_ok = (fill_count + 4'(keep_beat) + 4'(ready_q)) <= 4'(DEPTH - 1);
   assign spacing_block = boundary_next && (header_transfer || recent_header[0] || recent_header[1]);
-  assign header_block = boundary_next && header_next >= 3'(HEADER_LIMIT);
+  assign header_block = boundary_next && (header_count + 3'(header_written)) >= 3'(HEADER_LIMIT);
   assign ready_next = core_ready && space_ok && !spacing_block && !header_block;
 
   always_ff @(posedge clk) begin

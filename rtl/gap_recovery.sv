@@ -1,7 +1,7 @@
 // Gap recovery block
 
 module gap_recovery #(
-  parameter HEAP_FLOP_LEVELS = 6
+  parameter HEAP_FLOP_LEVELS = 5
 ) (
   input          clk,
   input          rst_n,
@@ -232,7 +232,7 @@ module gap_recovery #(
   logic [7:0]   spare_cell_0;
   logic [7:0]   spare_cell_1;
   logic [1:0]   alloc_take;
-  logic [4:0]   alloc_reserve;
+  logic [5:0]   alloc_cells;
   logic         packet_valid;
   logic         packet_fill;
   logic [7:0]   packet_channel;
@@ -312,7 +312,7 @@ module gap_recovery #(
     .spare_cell_0               (spare_cell_0),
     .spare_cell_1               (spare_cell_1),
     .alloc_take                 (alloc_take),
-    .alloc_reserve              (alloc_reserve),
+    .alloc_cells                (alloc_cells),
     .packet_valid               (packet_valid),
     .packet_fill                (packet_fill),
     .packet_channel             (packet_channel),
@@ -421,7 +421,7 @@ module gap_recovery #(
     .spare_cell_0       (spare_cell_0),
     .spare_cell_1       (spare_cell_1),
     .alloc_take         (alloc_take),
-    .alloc_reserve      (alloc_reserve),
+    .alloc_cells        (alloc_cells),
     .packet_valid       (packet_valid),
     .packet_fill        (packet_fill),
     .packet_channel     (packet_channel),

@@ -10,7 +10,7 @@ module hold_buffer (
   output [7:0]   spare_cell_0,
   output [7:0]   spare_cell_1,
   input  [1:0]   alloc_take,
-  input  [4:0]   alloc_reserve,
+  input  [5:0]   alloc_cells,
 
   input          packet_valid,
   input          packet_fill,
@@ -102,10 +102,9 @@ module hold_buffer (
   logic [255:0] written;
   logic [7:0]   pool [QUEUE];
   logic [2:0]   pool_count;
-  logic [8:0]   free_count;
-  logic [8:0]   reserved;
   logic [8:0]   available;
   logic         freed_last;
+  logic [4:0]   returned;
 
   // Writer contexts, 0 feed and 1 fill
   logic [7:0]   queue_channel [2][QUEUE];
@@ -186,12 +185,16 @@ module hold_buffer (
   // Accept a beat, feed first
   logic pool_ok;
   logic map_empty;
+  logic map_was_empty;
   logic [1:0] can_take;
   logic [1:0] loading;
   logic [1:0] needs_cell;
   logic [1:0] beat_last;
   assign map_empty = free_map == 256'd0;
-  assign pool_ok = pool_count[2] || (map_empty && pool_count != 3'd0);
+
+  // Let the writer take one of the last spare cells only when the map was empty a cycle before.
+  // Every cell counted as free is then in the pool, so the S stage finds the cells it counts on.
+  assign pool_ok = pool_count[2] || (map_was_empty && pool_count != 3'd0);
   assign beat_last = {fill_last, feed_last};
 
   always_comb begin
@@ -202,16 +205,25 @@ module hold_buffer (
     end
   end
 
-  logic take_feed;
-  logic take_fill;
+  // Let a context that discards an abandoned packet take its beats beside the other one
+  logic [1:0] discard_now;
+  logic [1:0] taken;
+  logic [1:0] write_taken;
   logic take;
   logic side;
-  assign take_feed = feed_valid && can_take[0];
-  assign take_fill = fill_valid && can_take[1] && !take_feed;
-  assign take = take_feed || take_fill;
-  assign side = !take_feed;
-  assign feed_ready = take_feed;
-  assign fill_ready = take_fill;
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      discard_now[c] = active[c] && discarding[c];
+    end
+  end
+
+  assign taken[0] = feed_valid && can_take[0];
+  assign taken[1] = fill_valid && can_take[1] && (!taken[0] || discard_now != 2'b00);
+  assign write_taken = taken & ~discard_now;
+  assign take = write_taken != 2'b00;
+  assign side = !write_taken[0];
+  assign feed_ready = taken[0];
+  assign fill_ready = taken[1];
 
   // Take the packet description or the context
   logic [127:0] beat_data;
@@ -224,7 +236,6 @@ module hold_buffer (
   logic [7:0]   now_end;
   logic [4:0]   now_reserve;
   logic         now_abandon;
-  logic         now_discard;
   logic [1:0]   head_slot;
   assign beat_data = side ? fill_data : feed_data;
   assign beat_bytes = side ? fill_bytes : feed_bytes;
@@ -237,7 +248,6 @@ module hold_buffer (
   assign now_end = loading[side] ? queue_end[side][head_slot] : context_end[side];
   assign now_reserve = loading[side] ? queue_reserve[side][head_slot] : context_reserve[side];
   assign now_abandon = loading[side] ? queue_abandon[side][head_slot] : abandon[side];
-  assign now_discard = !loading[side] && discarding[side];
 
   // Store the beat, link a full cell, or link an abandoned one to its end
   logic       store;
@@ -246,9 +256,9 @@ module hold_buffer (
   logic [7:0] link_next;
   logic       writer_take;
   logic [4:0] unreserve;
-  assign store = take && !now_discard && !now_abandon;
+  assign store = take && !now_abandon;
   assign new_cell = store && now_beat == 2'd3 && !beat_end;
-  assign link = take && !now_discard && (now_abandon || beat_end || now_beat == 2'd3);
+  assign link = take && (now_abandon || beat_end || now_beat == 2'd3);
   assign writer_take = new_cell;
   assign link_next = new_cell ? pool[alloc_take] : now_end;
   assign unreserve = (link && !new_cell) ? now_reserve : 5'd0;
@@ -307,7 +317,9 @@ module hold_buffer (
         if (take && side == c[0]) begin
           active[c] <= !beat_end;
           abandon[c] <= now_abandon || abandon_hit;
-          discarding[c] <= now_discard || now_abandon;
+          discarding[c] <= now_abandon;
+        end else if (taken[c] && discard_now[c]) begin
+          active[c] <= !beat_last[c];
         end else if (abandon_match[c]) begin
           abandon[c] <= 1'b1;
         end
@@ -382,14 +394,16 @@ module hold_buffer (
   logic [7:0] free_cell;
   assign takes = alloc_take + 2'(writer_take);
   assign kept = pool_count - 3'(takes);
-  assign refill = !kept[2] && !map_empty;
+  assign refill = !pool_count[2] && !map_empty;
   assign refill_cell = lowest_index(free_map);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map <= '1;
       pool_count <= 3'd0;
+      map_was_empty <= 1'b0;
     end else begin
+      map_was_empty <= map_empty;
       if (refill) begin
         free_map[refill_cell] <= 1'b0;
       end
@@ -420,23 +434,17 @@ module hold_buffer (
     end
   end
 
-  // Count free and reserved cells; a freed cell counts once it can reach the pool
-  logic [8:0] free_next;
-  logic [8:0] reserved_next;
-  assign free_next = free_count - 9'(takes) + 9'(freed_last);
-  assign reserved_next = reserved + 9'(alloc_reserve) - 9'(writer_take) - 9'(unreserve);
-
+  // Count the cells neither in use nor reserved. A freed cell counts once it can reach the pool,
+  // and cells given back by a short or abandoned packet count a cycle late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 9'd256;
-      reserved <= 9'd0;
       available <= 9'd256;
       freed_last <= 1'b0;
+      returned <= 5'd0;
     end else begin
-      free_count <= free_next;
-      reserved <= reserved_next;
-      available <= free_next - reserved_next;
+      available <= available - 9'(alloc_cells) + 9'(freed_last) + 9'(returned);
       freed_last <= free_now;
+      returned <= unreserve;
     end
   end
 
@@ -505,9 +513,17 @@ module hold_buffer (
 
   // Pick the next channel due for a drain, round robin
   logic [255:0] due_ahead;
+  logic [15:0]  group_after;
+  logic [15:0]  group_at;
+  logic [15:0]  offset_from;
   always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_after[g] = 4'(g) > due_pointer[7:4];
+      group_at[g] = 4'(g) == due_pointer[7:4];
+      offset_from[g] = 4'(g) >= due_pointer[3:0];
+    end
     for (int i = 0; i < 256; i++) begin
-      due_ahead[i] = due[i] && 8'(i) >= due_pointer;
+      due_ahead[i] = due[i] && (group_after[i / 16] || (group_at[i / 16] && offset_from[i % 16]));
     end
   end
 

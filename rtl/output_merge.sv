@@ -71,7 +71,7 @@ module output_merge (
   logic       accept;
   logic       start;
   assign queue_valid = queue_count != 4'd0;
-  assign queue_head_drain = queue_drain[queue_read_pointer];
+  assign queue_head_drain = queue_valid && queue_drain[queue_read_pointer];
   assign space = !skid_valid;
 
   always_comb begin
@@ -175,7 +175,7 @@ module output_merge (
     end
   end
 
-  // Load the output buffer; out_tready steers only this buffer
+  // Load the output buffer, the only logic that out_tready drives
   logic load_head;
   assign load_head = !head_valid || out_tready;
 
