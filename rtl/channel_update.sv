@@ -198,9 +198,7 @@ module channel_update (
   logic             s_far;
   logic             s_pointer_tail;
   logic             s_below_stop;
-  logic [3:0]       s_length_high;
   logic [15:0]      s_length_low [4];
-  logic [3:1]       s_span_high;
   logic [15:0]      s_span_low [4];
   logic [3:1]       s_gap_small;
   logic [8:0]       s_gap_low [4];
@@ -450,22 +448,18 @@ module channel_update (
   assign ahead = !behind(sequence_number, live) && !eq_live;
   assign far = (count != 3'd0) ? high_differs(sequence_number, start[0], 15) : high_differs(sequence_number, live, 15);
 
-  // Size the requests: low bits of each difference, and whether its high bits are set
+  // Size the requests from the low bits, since no range spans 2^15 packets
   logic [15:0] length_low [4];
-  logic [3:0]  length_high;
   logic [15:0] span_low [4];
-  logic [3:1]  span_high;
   logic [8:0]  gap_low [4];
   logic [3:1]  gap_small;
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       length_low[i] = finish[i][15:0] - start[i][15:0];
-      length_high[i] = high_differs(finish[i], start[i], 16);
       span_low[i] = finish[i][15:0] - start[0][15:0];
       gap_low[i] = (i > 0) ? start[i][8:0] - finish[(i + 3) % 4][8:0] : 9'd0;
     end
     for (int i = 1; i < 4; i++) begin
-      span_high[i] = high_differs(finish[i], start[0], 16);
       gap_small[i] = !high_differs(start[i], finish[i - 1], 9);
     end
   end
@@ -515,8 +509,6 @@ module channel_update (
     s_far <= far;
     s_pointer_tail <= d_operand[7:0] == word[47:40];
     s_below_stop <= d_operand[8] && below_stop;
-    s_length_high <= length_high;
-    s_span_high <= span_high;
     s_gap_small <= gap_small;
     for (int i = 0; i < 4; i++) begin
       s_length_low[i] <= length_low[i];
@@ -687,28 +679,21 @@ module channel_update (
   assign span_last = joins[3] ? 2'd3 : (joins[2] ? 2'd2 : (joins[1] ? 2'd1 : 2'd0));
   assign last_range = 2'(old_count - 3'd1);
 
-  logic        count_saturated;
   logic [15:0] count_low;
   logic [15:0] request_count;
   logic [31:0] request_first;
   logic [3:0]  tag_next;
-  logic count_high;
   always_comb begin
     if (kind[K_RETRY]) begin
       request_first = old_start[0];
-      count_high = (span_last == 2'd0) ? s_length_high[0] : s_span_high[span_last];
       count_low = s_span_low[span_last];
     end else begin
       request_first = old_start[last_range];
-      count_high = s_length_high[last_range];
       count_low = s_length_low[last_range];
     end
   end
 
-  // Cut a request of more than 65,535 packets
-  assign count_saturated = count_high || count_low == 16'hffff;
-
-  assign request_count = count_saturated ? 16'hffff : count_low + 16'd1;
+  assign request_count = count_low + 16'd1;
   assign tag_next = old_tag + 4'd1;
 
   // Escalate
