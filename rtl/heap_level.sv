@@ -45,9 +45,10 @@ module heap_level #(
   localparam [COUNT_WIDTH-1:0] FULL = {COUNT_WIDTH{1'b1}};
 
   logic [NODES-1:0]             node_valid;
-  logic [NODES*20-1:0]          node_deadline;
-  logic [NODES*8-1:0]           node_channel;
-  logic [NODES*COUNT_WIDTH-1:0] node_count;
+  logic [19:0]                  node_deadline [NODES];
+  logic [7:0]                   node_channel [NODES];
+  logic [COUNT_WIDTH-1:0]       node_count [NODES];
+  logic [LEVEL-1:0]             pair_high;
 
   logic                         own_valid;
   logic [19:0]                  own_deadline;
@@ -72,16 +73,17 @@ module heap_level #(
 
   // Read the node under the operation
   assign own_valid = node_valid[op_position];
-  assign own_deadline = node_deadline[op_position*20 +: 20];
-  assign own_channel = node_channel[op_position*8 +: 8];
-  assign own_count = node_count[op_position*COUNT_WIDTH +: COUNT_WIDTH];
+  assign own_deadline = node_deadline[op_position];
+  assign own_channel = node_channel[op_position];
+  assign own_count = node_count[op_position];
 
   // Serve the pair read of the level above, right first only when strictly earlier
   assign pair_valid = node_valid[pair_base +: 2];
-  assign pair_deadline = node_deadline[pair_base*20 +: 40];
-  assign pair_channel = node_channel[pair_base*8 +: 16];
+  assign pair_high = pair_base | LEVEL'(1);
+  assign pair_deadline = {node_deadline[pair_high], node_deadline[pair_base]};
+  assign pair_channel = {node_channel[pair_high], node_channel[pair_base]};
   assign pair_right_first = pair_valid[1] & (~pair_valid[0] | earlier(pair_deadline[39:20], pair_deadline[19:0]));
-  assign pair_left_full = node_count[pair_base*COUNT_WIDTH +: COUNT_WIDTH] == FULL;
+  assign pair_left_full = node_count[pair_base] == FULL;
 
   // Move the earlier child up on a pop
   assign any_child = |child_valid;
@@ -115,17 +117,19 @@ module heap_level #(
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       node_valid <= '0;
-      node_count <= '0;
+      for (int node = 0; node < NODES; node++) begin
+        node_count[node] <= '0;
+      end
     end else begin
       node_valid[op_position] <= write_valid;
-      node_count[op_position*COUNT_WIDTH +: COUNT_WIDTH] <= write_count;
+      node_count[op_position] <= write_count;
     end
   end
 
   // Update node entries and the operation passed down
   always_ff @(posedge gated_clk) begin
-    node_deadline[op_position*20 +: 20] <= write_deadline;
-    node_channel[op_position*8 +: 8] <= write_channel;
+    node_deadline[op_position] <= write_deadline;
+    node_channel[op_position] <= write_channel;
     next_pop <= op_pop;
     next_position <= {op_position, decide_branch};
     next_deadline <= item_first ? own_deadline : op_deadline;

@@ -118,7 +118,7 @@ module request_issuer #(
   logic [27:0]  insert_word;
 
   // Snapshot queue
-  logic [SNAP_ENTRIES*32-1:0] snap_queue;
+  logic [31:0]  snap_queue [SNAP_ENTRIES];
   logic [3:0]   snap_write;
   logic [3:0]   snap_read;
   logic [3:0]   snap_queued;
@@ -227,7 +227,7 @@ module request_issuer #(
   assign from_retry = (|retry_groups) & (turn_retry | ~(|new_gap_groups));
   assign search_groups = from_retry ? retry_groups : new_gap_groups;
   assign search_pointer = from_retry ? retry_pointer : new_gap_pointer;
-  assign pointer_group_bits = from_retry ? retry_due[search_pointer[7:4]*16 +: 16] : new_gap[search_pointer[7:4]*16 +: 16];
+  assign pointer_group_bits = from_retry ? retry_due[{search_pointer[7:4], 4'b0} +: 16] : new_gap[{search_pointer[7:4], 4'b0} +: 16];
   assign pointer_group_hit = |(pointer_group_bits & ({16{1'b1}} << search_pointer[3:0]));
   assign later_groups = search_groups & ({16{1'b1}} << search_pointer[7:4]) & ~(16'd1 << search_pointer[7:4]);
   assign first_group = lowest16((|later_groups) ? later_groups : search_groups);
@@ -251,7 +251,7 @@ module request_issuer #(
   end
 
   // Pick the channel within the group
-  assign group_bits = group_retry ? retry_due[group_q*16 +: 16] : new_gap[group_q*16 +: 16];
+  assign group_bits = group_retry ? retry_due[{group_q, 4'b0} +: 16] : new_gap[{group_q, 4'b0} +: 16];
   assign channel_bits = group_bits & (group_masked ? ({16{1'b1}} << group_index) : {16{1'b1}});
 
   always_ff @(posedge clk) begin
@@ -335,7 +335,7 @@ module request_issuer #(
   assign snap_held = {1'b0, snap_queued} + {3'd0, snap_buffered};
   assign snap_push = escalate_valid & (snap_held < SNAP_LIMIT);
   assign snap_move = (snap_queued != 4'd0) & (snap_buffered != 2'd2);
-  assign snap_head = snap_queue[snap_read*32 +: 32];
+  assign snap_head = snap_queue[snap_read];
 
   clock_gate u_snap_clock_gate (
     .clk       (clk),
@@ -345,7 +345,7 @@ module request_issuer #(
   );
 
   always_ff @(posedge snap_clk) begin
-    snap_queue[snap_write*32 +: 32] <= escalate_message;
+    snap_queue[snap_write] <= escalate_message;
   end
 
   always_ff @(posedge clk) begin
