@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=latency",
       "+test=gaps",
+      "+test=races",
       "+test=retries",
       "+test=hold",
       "+test=heap",
@@ -93,8 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

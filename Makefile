@@ -1,0 +1,30 @@
+# gap_recovery build
+
+SIGNOFF_CONFIG := signoff/gap_recovery.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all ci signoff signoff-function signoff-early
+
+all: place
+
+include model/model.mk
+include model/murphi/murphi.mk
+include tests/unit/unit.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# sign-off of the function levels
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# constraints and taps on the placed database
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# continuous integration
+ci:
+	bash .ci/run
+
+# every check of the sign-off command on the current layout
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full

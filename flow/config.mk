@@ -1,0 +1,55 @@
+# gap_recovery flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+PYTHON3 ?= python3
+
+# design
+export DESIGN_NAME = gap_recovery
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_ROOT)/build/platform/asap7_m7
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# RTL from design.json, without the macros' simulation models
+ifeq ($(wildcard $(PROJECT_ROOT)/design.json),)
+  $(error design.json is missing, so the flow has no RTL)
+endif
+RTL_FILES := $(shell $(PYTHON3) -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+
+# libraries and corners
+MACRO_MASTERS = fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(foreach master,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# floorplan
+export CORE_UTILIZATION = 50
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/io_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,69 @@
+# Flow through global placement
+
+include $(dir $(lastword $(MAKEFILE_LIST)))platform.mk
+
+FLOW_WORK := $(PROJECT_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/gap_recovery/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/gap_recovery/base
+FLOW_CORES ?= 8
+
+# The platform resets DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_CORES) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+       $(FLOW_ARGS)
+
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image
+
+# Each stage starts again from the database that the stage before saved.
+define run_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@awk '$$3 == "cells" { print "synth: " $$1 " cells, " $$2 " um2 with the macros"; exit }' $(FLOW_REPORTS)/synth_stat.txt
+endef
+
+synth: platform
+	$(run_synth)
+
+$(FLOW_RESULTS)/1_synth.odb: | platform
+	$(run_synth)
+
+floorplan: $(FLOW_RESULTS)/1_synth.odb | platform
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb | platform
+	$(ORFS) do-floorplan
+
+# An unconstrained endpoint, an SDC query that finds nothing, a misplaced
+# macro or a loose supply pin stops the flow after placement, in either mode.
+define run_checks
+	CHECK_SDC=$(PROJECT_ROOT)/constraints/func.sdc $(ORFS) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_func
+	CHECK_SDC=$(PROJECT_ROOT)/constraints/shift.sdc $(ORFS) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_shift
+endef
+
+place: $(FLOW_RESULTS)/2_floorplan.odb | platform
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(run_checks)
+
+check-place:
+	$(run_checks)
+
+check-floorplan:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(PROJECT_ROOT)/flow/config.mk
+
+# Routing on M9 must fail the same check.
+check-floorplan-bad:
+	! openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(PROJECT_ROOT)/flow/config.mk \
+	  --config $(PROJECT_ROOT)/tests/cases/max_routing_layer_m9.mk
+
+place-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(FLOW_REPORTS)/place_gp.png \
+	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl

@@ -1,0 +1,3 @@
+# Supply pins of the cells that placement added
+
+global_connect
