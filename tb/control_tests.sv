@@ -142,6 +142,9 @@ module control_tests;
         fail($sformatf("write of read-only 0x%03h ended with %s", read_only[i],
                        gap_recovery_tb.ring.status_name(status)));
     end
+    gap_recovery_tb.ring.access(OP_READ, REG_REARM_CHANNEL, 32'h0, status, data);
+    if (status != STATUS_ADDRESS_ERROR)
+      fail($sformatf("read of the write-only REARM_CHANNEL ended with %s", gap_recovery_tb.ring.status_name(status)));
     gap_recovery_tb.expect_register(REG_BLOCK_ID, BLOCK_ID_VALUE, "BLOCK_ID after a write");
     gap_recovery_tb.expect_register(REG_HOLD_FREE, CELLS, "HOLD_FREE after a write");
     gap_recovery_tb.expect_register(REG_FEED_PACKETS, 0, "FEED_PACKETS after a write");
@@ -182,11 +185,13 @@ module control_tests;
       fail($sformatf("re-arm completed with %s, data %08h", gap_recovery_tb.ring.status_name(status), data));
     rearm(90, 700);
     gap_recovery_tb.expect_register(REG_TIMEOUT, 1000, "TIMEOUT after a refused write");
+    gap_recovery_tb.expect_state(90, 700, 1, 0, 0, 1, 1, "after the re-arm with its timer running");
     gap_recovery_tb.send(90, 700);
 
     gap_recovery_tb.send_run(91, 0, 2);
     gap_recovery_tb.settle(2000, "channel 91");
     gap_recovery_tb.rearm_channel(91, 50, 2000);
+    gap_recovery_tb.expect_state(91, 50, 0, 0, 0, 0, 0, "after the re-arm of an in-order channel");
     gap_recovery_tb.send(91, 50);
     gap_recovery_tb.send(91, 2);
     duplicates++;
@@ -324,6 +329,12 @@ module control_tests;
       gap_recovery_tb.send(8'(120 + round), 0);
       gap_recovery_tb.lose(8'(120 + round), 1);
       gap_recovery_tb.send(8'(120 + round), 2);
+
+      // A range whose fills only arrive after the reset
+      gap_recovery_tb.rewinder.answer_mode[122 + round] = ANSWER_NONE;
+      gap_recovery_tb.send(8'(122 + round), 0);
+      gap_recovery_tb.lose(8'(122 + round), 1, 3);
+      gap_recovery_tb.send(8'(122 + round), 4);
       fork
         background(round == 0 ? 400 : 200, 64);
       join_none
@@ -351,20 +362,18 @@ module control_tests;
           ring_cycles(2);
           expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_NOT_READY, "probe during the core reset");
           expect_frame(OP_READ, REG_BLOCK_ID, 32'h0, STATUS_NOT_READY, "read during the core reset");
-          frame(OP_FETCH, 16'h0, 32'h0, status, data);
-          if (status != STATUS_NOT_READY && status != STATUS_ABORTED)
-            fail($sformatf("fetch during the core reset returned %s", gap_recovery_tb.ring.status_name(status)));
+          expect_frame(OP_FETCH, 16'h0, 32'h0, STATUS_ABORTED, "fetch during the core reset");
+          expect_frame(OP_FETCH, 16'h0, 32'h0, STATUS_ABORTED, "second fetch during the core reset");
         end
       join
 
-      // The abandoned re-arm fetches ABORTED, whether the node answers NOT_READY to a fetch before
-      // the core is ready or not
+      // A fetch during the initialisation still returns the abandoned re-arm
       first_answer(OP_FETCH, 16'h0, status, data, refused);
       note($sformatf("core reset %0d: fetch answered %s after %0d NOT_READY", round + 1,
                      gap_recovery_tb.ring.status_name(status), refused));
-      if (status != STATUS_ABORTED)
-        fail($sformatf("fetch after the core reset returned %s, expected ABORTED",
-                       gap_recovery_tb.ring.status_name(status)));
+      if (status != STATUS_ABORTED || refused != 0)
+        fail($sformatf("fetch after the core reset returned %s after %0d NOT_READY, expected ABORTED at once",
+                       gap_recovery_tb.ring.status_name(status), refused));
 
       // A read sent on every ring cycle pair is taken at the first chance after the initialisation
       first_answer(OP_READ, REG_BLOCK_ID, status, data, refused);
@@ -400,6 +409,22 @@ module control_tests;
       gap_recovery_tb.configure(.prescaler(1), .timeout(2000), .retry_limit(7));
       gap_recovery_tb.send(8'(124 + round), 77_777);
       gap_recovery_tb.send(8'(124 + round), 77_778);
+
+      // Fills asked for before the reset are dropped on the unsynchronized channel and at its live
+      // edge, and the feed packet beyond them waits for the new request's fill
+      note($sformatf("core reset %0d: stale fills", round + 1));
+      gap_recovery_tb.rewinder.answer_mode[122 + round] = ANSWER_ALL;
+      gap_recovery_tb.fill(8'(122 + round), 2);
+      cycles(40);
+      gap_recovery_tb.send(8'(122 + round), 1);
+      gap_recovery_tb.wait_feed_idle();
+      cycles(20);
+      gap_recovery_tb.fill(8'(122 + round), 2);
+      cycles(40);
+      gap_recovery_tb.lose(8'(122 + round), 2);
+      gap_recovery_tb.send(8'(122 + round), 3);
+      gap_recovery_tb.settle(2000, "stale fills");
+      gap_recovery_tb.check_counters(.duplicates(0), .range_drops(2), .escalations(0));
 
       // The channel that held packet 2 behind a gap before the reset now starts at 2
       gap_recovery_tb.send(8'(120 + round), 2);

@@ -317,6 +317,20 @@ module gap_recovery_tb;
     rewinder.fill.push(packet);
   endfunction
 
+  // Stop the output inside a drained packet of a channel, so that recovery entries queue behind it
+  task automatic stop_output_in_drain(bit [7:0] channel, bit [31:0] number);
+    int waited;
+    fill(channel, number - 1);
+    waited = 0;
+    while (!(sink.in_packet && sink.channel == channel && sink.number == number) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("drained packet %0d of channel %0d never started", number, channel));
+    sink.hold_low = 1;
+  endtask
+
   // Registers
   task automatic write_register(bit [15:0] address, bit [31:0] value, int patience = 4000);
     ring.write(address, value, patience);
@@ -352,6 +366,40 @@ module gap_recovery_tb;
     read_register(REG_STATE_LOW, low);
     read_register(REG_STATE_HIGH, high);
     word = {high, low};
+  endtask
+
+  // Compare a state word; head and tail are left out, and every flag not given must be clear
+  task automatic expect_state(bit [7:0] channel, bit [31:0] live_edge, int tag, int ranges, bit held,
+                              bit timer_armed, bit rerequested, string when);
+    bit [63:0] word;
+    bit [63:0] expected;
+    bit [63:0] mask;
+    read_state(channel, word);
+    expected = 64'(live_edge);
+    expected[STATE_TAG +: 4] = 4'(tag);
+    expected[STATE_RANGE_COUNT +: 3] = 3'(ranges);
+    expected[STATE_HELD] = held;
+    expected[STATE_TIMER_ARMED] = timer_armed;
+    expected[STATE_REREQUESTED] = rerequested;
+    mask = ~(64'hffff << 32);
+    note($sformatf("channel %0d state word %016h %s", channel, word, when));
+    if ((word & mask) != (expected & mask))
+      fail($sformatf("channel %0d %s: state word %016h, expected %016h outside head and tail", channel, when, word,
+                     expected));
+  endtask
+
+  // Poll until HEAP_COUNT reads a value
+  task automatic wait_heap_count(int expected, int limit = 20_000);
+    bit [31:0] value;
+    longint deadline;
+    deadline = cycle + limit;
+    read_register(REG_HEAP_COUNT, value);
+    while (value != expected && cycle < deadline) begin
+      cycles(100);
+      read_register(REG_HEAP_COUNT, value);
+    end
+    if (value != expected)
+      fail($sformatf("HEAP_COUNT reads %0d, expected %0d", value, expected));
   endtask
 
   task automatic expect_hold_free(int cells, string when);
@@ -522,8 +570,8 @@ module gap_recovery_tb;
     end
 
     // Each run is a process of its own in the module that holds it
-    if (test_name inside {"workload", "latency", "backpressure", "gaps", "retries", "hold", "heap", "stall", "ring",
-                          "core_reset", "ring_reset"}) begin
+    if (test_name inside {"workload", "latency", "backpressure", "gaps", "races", "retries", "hold", "heap", "stall",
+                          "ring", "core_reset", "ring_reset"}) begin
       test_started = 1;
       wait (test_finished);
     end else begin

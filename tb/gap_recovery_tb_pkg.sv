@@ -57,6 +57,10 @@ package gap_recovery_tb_pkg;
   localparam int REASON_FIFTH_RANGE = 1;
   localparam int REASON_HOLD_FULL   = 2;
   localparam int REASON_RETRIES     = 3;
+  localparam int REASON_FAR_AHEAD   = 4;
+
+  // Largest distance from the expected value that an ahead packet may have
+  localparam int SPAN_LIMIT = 32'd32767;
 
   // Rewinder answers and fill order
   localparam int ANSWER_NONE    = 0;
@@ -68,8 +72,11 @@ package gap_recovery_tb_pkg;
   localparam int ORDER_SHUFFLED   = 2;
 
   // State word fields
+  localparam int STATE_TAG         = 51;
   localparam int STATE_RANGE_COUNT = 55;
   localparam int STATE_HELD        = 58;
+  localparam int STATE_TIMER_ARMED = 61;
+  localparam int STATE_REREQUESTED = 62;
   localparam int STATE_UNSYNCED    = 63;
 
   typedef struct {
@@ -371,7 +378,7 @@ package gap_recovery_tb_pkg;
                    message.reason, message.retries, message.number));
     if (!escalation_allowed[message.channel])
       fail($sformatf("unexpected escalation of channel %0d (reason %0d)", message.channel, message.reason));
-    if (message.reason < 1 || message.reason > 3)
+    if (message.reason < REASON_FIFTH_RANGE || message.reason > REASON_FAR_AHEAD)
       fail($sformatf("snapshot reason %0d", message.reason));
 
     index = -1;

@@ -72,15 +72,229 @@ module recovery_tests;
     cycles(200);
     gap_recovery_tb.expect_hold_free(CELLS, "after the release of channel 30");
 
-    // Re-arm through the ring, then traffic from the new edge with the tag carried on
-    gap_recovery_tb.rewinder.answer_mode[30] = ANSWER_ALL;
+    // Re-arm through the ring; the retry that escalated left no timer, so the next gap starts one
     gap_recovery_tb.rearm_channel(30, 1000);
+    gap_recovery_tb.expect_state(30, 1000, 4, 0, 0, 0, 0, "after the re-arm");
+    gap_recovery_tb.rewinder.answer_mode[30] = ANSWER_RETRIES;
     gap_recovery_tb.send(30, 1000);
     gap_recovery_tb.send(30, 999);
     gap_recovery_tb.send(30, 1001);
     gap_recovery_tb.lose(30, 1002);
     gap_recovery_tb.send(30, 1003);
     gap_recovery_tb.settle(5000, "traffic after re-arm");
+  endtask
+
+  // A new-gap request served after its ranges closed keeps the timer that still runs
+  task automatic new_gap_keeps_timer();
+    int index;
+    longint started;
+    longint spacing;
+    note("retries: new gap served after its ranges closed");
+    gap_recovery_tb.wait_heap_count(0);
+    gap_recovery_tb.send(37, 0);
+    gap_recovery_tb.lose(37, 1);
+    gap_recovery_tb.send(37, 2);
+    gap_recovery_tb.wait_request(37, requests.size(), index, 2000);
+    started = requests[index].cycle;
+
+    // Hold the second gap's request back until both ranges have closed
+    gap_recovery_tb.write_register(REG_CONTROL, 0);
+    gap_recovery_tb.lose(37, 3);
+    gap_recovery_tb.send(37, 4);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(50);
+    gap_recovery_tb.fill(37, 1);
+    cycles(100);
+    gap_recovery_tb.fill(37, 3);
+    gap_recovery_tb.settle(2000, "both ranges of channel 37");
+    gap_recovery_tb.write_register(REG_CONTROL, 1);
+    cycles(100);
+    if (gap_recovery_tb.request_count(37) != 1)
+      fail($sformatf("channel 37 sent %0d requests, its second gap closed before it could be asked for",
+                     gap_recovery_tb.request_count(37)));
+    gap_recovery_tb.expect_state(37, 5, 1, 0, 0, 1, 0, "after the empty new gap");
+    gap_recovery_tb.wait_heap_count(1, 0);
+
+    // A third gap marks the running timer instead of starting another
+    gap_recovery_tb.lose(37, 5);
+    gap_recovery_tb.send(37, 6);
+    gap_recovery_tb.wait_request(37, index + 1, index, 2000);
+    gap_recovery_tb.expect_request(index, 37, KIND_NEW_GAP, 5, 1);
+    gap_recovery_tb.wait_heap_count(1, 0);
+    gap_recovery_tb.expect_state(37, 7, 2, 1, 1, 1, 1, "after the third gap");
+    gap_recovery_tb.wait_request(37, index + 1, index, 8000);
+    spacing = requests[index].cycle - started;
+    note($sformatf("channel 37 retried %0d cycles after its first request", spacing));
+    gap_recovery_tb.expect_request(index, 37, KIND_RETRY, 5, 1);
+    if (spacing < 2 * 3000 - 20)
+      fail($sformatf("channel 37 retried %0d cycles after its first request; the marked timer must run twice",
+                     spacing));
+    gap_recovery_tb.fill(37, 5);
+    gap_recovery_tb.settle(2000, "channel 37");
+  endtask
+
+  // A re-arm keeps a running timer and marks it, so the timer restarts once instead of retrying
+  task automatic rearm_marks_timer();
+    int index;
+    longint started;
+    longint spacing;
+    note("retries: re-arm with the timer still running");
+    gap_recovery_tb.wait_heap_count(0);
+    gap_recovery_tb.send(38, 0);
+    gap_recovery_tb.lose(38, 1);
+    gap_recovery_tb.send(38, 2);
+    gap_recovery_tb.wait_request(38, requests.size(), index, 2000);
+    started = requests[index].cycle;
+    gap_recovery_tb.fill(38, 1);
+    gap_recovery_tb.settle(2000, "channel 38 before its re-arm");
+    gap_recovery_tb.rearm_channel(38, 50, 2000);
+    gap_recovery_tb.expect_state(38, 50, 1, 0, 0, 1, 1, "after the re-arm");
+
+    // The new gap's request finds the old timer armed
+    gap_recovery_tb.send(38, 50);
+    gap_recovery_tb.lose(38, 51);
+    gap_recovery_tb.send(38, 52);
+    gap_recovery_tb.wait_request(38, index + 1, index, 2000);
+    gap_recovery_tb.expect_request(index, 38, KIND_NEW_GAP, 51, 1);
+    gap_recovery_tb.wait_heap_count(1, 0);
+    gap_recovery_tb.wait_request(38, index + 1, index, 8000);
+    spacing = requests[index].cycle - started;
+    note($sformatf("channel 38 retried %0d cycles after its first request", spacing));
+    gap_recovery_tb.expect_request(index, 38, KIND_RETRY, 51, 1);
+    if (spacing < 2 * 3000 - 20)
+      fail($sformatf("channel 38 retried %0d cycles after its first request; the timer left from before the re-arm must restart once",
+                     spacing));
+    gap_recovery_tb.fill(38, 51);
+    gap_recovery_tb.settle(2000, "channel 38");
+  endtask
+
+  // The token bucket starts full, sends its depth at once and then one request per interval
+  task automatic token_bucket();
+    int first;
+    int waited;
+    longint spacing;
+    note("retries: token bucket of two tokens, one every 2,500 cycles");
+    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 2);
+    gap_recovery_tb.write_register(REG_TOKEN_INTERVAL, 2500);
+    first = requests.size();
+    for (int channel = 53; channel < 58; channel++) begin
+      gap_recovery_tb.send(8'(channel), 0);
+      gap_recovery_tb.lose(8'(channel), 1);
+      gap_recovery_tb.send(8'(channel), 2);
+    end
+    waited = 0;
+    while (requests.size() < first + 5 && waited < 10_000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+    end
+    if (requests.size() < first + 5) begin
+      fail($sformatf("%0d of 5 new-gap requests sent under the token bucket", requests.size() - first));
+    end else begin
+      for (int i = first + 1; i < first + 5; i++) begin
+        spacing = requests[i].cycle - requests[i - 1].cycle;
+        note($sformatf("request %0d after %0d cycles", i - first + 1, spacing));
+        if (i == first + 1 && spacing > 40)
+          fail($sformatf("second request %0d cycles after the first with a full bucket of two", spacing));
+        if (i > first + 2 && (spacing < 2490 || spacing > 2510))
+          fail($sformatf("request %0d came %0d cycles after the one before, one token every 2,500 cycles",
+                         i - first + 1, spacing));
+      end
+    end
+    gap_recovery_tb.write_register(REG_TOKEN_INTERVAL, 0);
+    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 16);
+    for (int channel = 53; channel < 58; channel++)
+      gap_recovery_tb.fill(8'(channel), 1);
+    gap_recovery_tb.settle(2000, "token bucket");
+  endtask
+
+  // Timeouts count ticks of PRESCALER cycles, and a new PRESCALER takes effect from the next tick
+  task automatic prescaler_ticks();
+    int index;
+    longint previous;
+    longint spacing;
+    note("retries: ticks of 400 cycles, then of 100 from the next tick");
+    gap_recovery_tb.write_register(REG_PRESCALER, 400);
+    gap_recovery_tb.write_register(REG_TIMEOUT, 3);
+    gap_recovery_tb.send(39, 0);
+    gap_recovery_tb.lose(39, 1);
+    gap_recovery_tb.send(39, 2);
+    gap_recovery_tb.wait_request(39, requests.size(), index, 2000);
+    previous = requests[index].cycle;
+
+    // The first timeout ends on the third tick boundary after the request
+    wait_retry(39, 1, 1, index, 3000);
+    spacing = requests[index].cycle - previous;
+    note($sformatf("first retry %0d cycles after the new gap", spacing));
+    if (spacing < 790 || spacing > 1210)
+      fail($sformatf("first retry %0d cycles after the new gap, expected three ticks of 400 cycles", spacing));
+
+    // Change the prescaler within the tick that the retry started
+    previous = requests[index].cycle;
+    gap_recovery_tb.write_register(REG_PRESCALER, 100);
+    if (cycle - previous > 350)
+      fail("the PRESCALER write took too long for the check that follows");
+    wait_retry(39, 1, 2, index, 3000);
+    spacing = requests[index].cycle - previous;
+    note($sformatf("second retry %0d cycles after the first", spacing));
+    if (spacing < 595 || spacing > 605)
+      fail($sformatf("second retry %0d cycles after the first, expected one tick of 400 and two of 100", spacing));
+    previous = requests[index].cycle;
+    wait_retry(39, 1, 3, index, 3000);
+    spacing = requests[index].cycle - previous;
+    note($sformatf("third retry %0d cycles after the second", spacing));
+    if (spacing < 295 || spacing > 305)
+      fail($sformatf("third retry %0d cycles after the second, expected three ticks of 100", spacing));
+    gap_recovery_tb.fill(39, 1);
+    gap_recovery_tb.settle(2000, "prescaler ticks");
+    gap_recovery_tb.write_register(REG_PRESCALER, 1);
+    cycles(200);
+  endtask
+
+  // A retry asks for range 0 and for each later range at most COALESCE_GAP received packets past
+  // the range before it
+  task automatic coalesced_retry(bit [7:0] channel, int gap, int count);
+    int index;
+    note($sformatf("retries: ranges coalesced with COALESCE_GAP %0d", gap));
+    gap_recovery_tb.write_register(REG_COALESCE_GAP, gap);
+    gap_recovery_tb.rewinder.answer_mode[channel] = ANSWER_RETRIES;
+    gap_recovery_tb.send(channel, 0);
+    gap_recovery_tb.lose(channel, 1, 2);
+    gap_recovery_tb.send(channel, 3);
+    gap_recovery_tb.lose(channel, 4);
+    gap_recovery_tb.send(channel, 5);
+    gap_recovery_tb.lose(channel, 6, 14);
+    gap_recovery_tb.send_run(channel, 20, 7);
+    gap_recovery_tb.lose(channel, 27, 3);
+    gap_recovery_tb.send(channel, 30);
+    wait_retry(channel, 1, 1, index, 2000);
+    gap_recovery_tb.expect_request(index, channel, KIND_RETRY, 1, count);
+    gap_recovery_tb.settle(5000, "coalesced retry");
+    gap_recovery_tb.write_register(REG_COALESCE_GAP, 4);
+  endtask
+
+  // Timers inserted while earlier ones pop keep their own channel. Both groups open their gaps
+  // back to back, the second one timeout later and at an uneven pace, so that inserts meet pops.
+  task automatic inserts_during_pops();
+    longint start;
+    note("retries: new timers inserted while earlier ones pop");
+    for (int channel = 160; channel < 192; channel++)
+      gap_recovery_tb.rewinder.answer_mode[channel] = ANSWER_RETRIES;
+    start = cycle + 20;
+    for (int channel = 160; channel < 176; channel++) begin
+      gap_recovery_tb.send(8'(channel), 0, 4, 16, 0, start);
+      gap_recovery_tb.lose(8'(channel), 1);
+      gap_recovery_tb.send(8'(channel), 2);
+    end
+    for (int channel = 176; channel < 192; channel++) begin
+      gap_recovery_tb.send(8'(channel), 0, 4 + 2 * (channel % 2), 16, 0, start + 290);
+      gap_recovery_tb.lose(8'(channel), 1);
+      gap_recovery_tb.send(8'(channel), 2, 4 + channel % 3);
+    end
+    gap_recovery_tb.settle(10_000, "timers inserted among pops");
+    for (int channel = 160; channel < 192; channel++)
+      if (gap_recovery_tb.request_count(8'(channel), KIND_RETRY) != 1)
+        fail($sformatf("channel %0d sent %0d retries, expected one", channel,
+                       gap_recovery_tb.request_count(8'(channel), KIND_RETRY)));
   endtask
 
   // A re-arm of a channel with a range open waits until the range closes
@@ -154,6 +368,10 @@ module recovery_tests;
     gap_recovery_tb.sink.ready_percent = 10;
     gap_recovery_tb.fill(31, 1);
     wait_retry(31, 7, 2, index);
+
+    // Packets appended during the drain move the tail that the release must reach
+    gap_recovery_tb.send(31, 9);
+    gap_recovery_tb.send(31, 10, 32);
 
     // Another channel holds cells while the list of channel 31 is released
     gap_recovery_tb.lose(36, 1);
@@ -250,6 +468,16 @@ module recovery_tests;
     cycles(1000);
     retries_run_out();
     rearm_waits();
+    gap_recovery_tb.write_register(REG_TIMEOUT, 3000);
+    new_gap_keeps_timer();
+    rearm_marks_timer();
+    gap_recovery_tb.write_register(REG_TIMEOUT, 20_000);
+    token_bucket();
+    prescaler_ticks();
+    gap_recovery_tb.write_register(REG_TIMEOUT, 300);
+    coalesced_retry(58, 6, 19);
+    coalesced_retry(59, 7, 29);
+    inserts_during_pops();
     escalate_in_drain();
     escalate_in_write();
     gap_recovery_tb.check_counters(.escalations(escalations), .snap_lost(0));
@@ -266,17 +494,55 @@ module recovery_tests;
     longint group_start;
     int group_beats;
     int length;
+    bit done;
 
+    // The timeout outlasts this part, so channel 50's timer is still in the heap at its re-arm
     note("hold: filling the hold buffer");
-    gap_recovery_tb.configure(.prescaler(1), .timeout(3000), .retry_limit(7));
+    gap_recovery_tb.configure(.prescaler(1), .timeout(20_000), .retry_limit(7));
     gap_recovery_tb.send(50, 0);
     gap_recovery_tb.lose(50, 1);
     for (int i = 2; i <= 8; i++)
       gap_recovery_tb.send(50, i, 128, 16);
     gap_recovery_tb.send_run(51, 0, 4);
+    gap_recovery_tb.send(52, 0);
+    gap_recovery_tb.send(53, 0);
+    gap_recovery_tb.lose(53, 1);
+    gap_recovery_tb.send(53, 2, 64);
     gap_recovery_tb.wait_feed_idle();
     cycles(50);
-    gap_recovery_tb.expect_hold_free(CELLS - 225, "with seven 128-beat packets held");
+    gap_recovery_tb.expect_hold_free(CELLS - 242, "with seven 128-beat packets and one of 64 beats held");
+
+    // An ahead packet too long for the free cells escalates a channel that holds no list. Its
+    // re-arm must wait for the release end that the escalation queued, which waits here behind
+    // a drain that the stopped output holds up.
+    note("hold: escalation of a channel without a list, re-armed at once");
+    gap_recovery_tb.stop_output_in_drain(53, 2);
+    expect_escalation(52, REASON_HOLD_FULL, 0, 16'd1);
+    gap_recovery_tb.lose(52, 1);
+    gap_recovery_tb.send(52, 2, 128, 16);
+    gap_recovery_tb.wait_escalated(52, 2000);
+    done = 0;
+    fork
+      begin
+        gap_recovery_tb.rearm_channel(52, 300);
+        done = 1;
+      end
+      begin
+        cycles(400);
+        if (done)
+          fail("the re-arm of channel 52 completed before the drain engine released it");
+        gap_recovery_tb.sink.hold_low = 0;
+      end
+    join
+    gap_recovery_tb.expect_state(52, 300, 0, 0, 0, 0, 0, "after the re-arm");
+    gap_recovery_tb.send_run(52, 300, 2);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(100);
+    gap_recovery_tb.check_complete(52);
+    gap_recovery_tb.check_complete(53);
+    gap_recovery_tb.expect_hold_free(CELLS - 225, "after channel 52 escalated and was re-armed");
+
+    // The hold buffer runs out for a channel with a list and a running timer
     expect_escalation(50, REASON_HOLD_FULL, 0, 16'd1);
     gap_recovery_tb.send(50, 9, 128, 16);
     gap_recovery_tb.send_run(51, 4, 4);
@@ -285,11 +551,17 @@ module recovery_tests;
     gap_recovery_tb.expect_hold_free(CELLS, "after the release");
     gap_recovery_tb.rearm_channel(50, 2000);
     gap_recovery_tb.expect_hold_free(CELLS, "after the re-arm");
+
+    // The re-arm keeps the timer and marks it, so the next gap starts no second one
+    gap_recovery_tb.expect_state(50, 2000, 1, 0, 0, 1, 1, "after the re-arm");
     gap_recovery_tb.rewinder.answer_mode[50] = ANSWER_ALL;
     gap_recovery_tb.send_run(50, 2000, 3);
     gap_recovery_tb.lose(50, 2003);
     gap_recovery_tb.send(50, 2004, 128);
     gap_recovery_tb.settle(5000, "traffic after the re-arm");
+
+    // One timer each for channels 50 and 53
+    gap_recovery_tb.wait_heap_count(2, 0);
 
     // Bursts of 5-beat packets held on four channels at a time among full-rate in-order feed
     note("hold: 5-beat packets held and drained under full-rate feed");
@@ -348,7 +620,24 @@ module recovery_tests;
     if (gap_recovery_tb.feed.ready_low_worst > stall_limit)
       fail($sformatf("feed_tready low for %0d cycles with 5-beat recovery packets", gap_recovery_tb.feed.ready_low_worst));
     gap_recovery_tb.settle(20_000, "hold stress");
-    gap_recovery_tb.check_counters(.escalations(1), .snap_lost(0));
+    gap_recovery_tb.check_counters(.escalated_drops(2), .escalations(2), .snap_lost(0));
+  endtask
+
+  // Highest HEAP_COUNT read while the heap fills
+  bit polling = 0;
+  bit poll_busy = 0;
+  int capacity = 0;
+
+  task automatic poll_heap_count();
+    bit [31:0] value;
+    poll_busy = 1;
+    while (polling) begin
+      gap_recovery_tb.read_register(REG_HEAP_COUNT, value);
+      if (value > capacity)
+        capacity = value;
+      cycles(50);
+    end
+    poll_busy = 0;
   endtask
 
   // Stale timers fill the heap; new gaps must wait for entries and none escalates
@@ -362,9 +651,19 @@ module recovery_tests;
     // Pace the channels so that the output carries each gap's packets, fill and drain
     note("heap: gaps opened and closed on every channel");
     gap_recovery_tb.configure(.prescaler(1), .timeout(10_000), .retry_limit(3));
+    capacity = 0;
+    polling = 1;
+    fork
+      poll_heap_count();
+    join_none
     gap_recovery_tb.rewinder.set_mode(ANSWER_ALL);
     gap_recovery_tb.rewinder.delay_min = 20;
     gap_recovery_tb.rewinder.delay_max = 40;
+
+    // Every eighth of the first channels is answered only on its retry, so its timer must pop
+    // from the full heap with the right channel
+    for (int index = 3; index < 100; index += 8)
+      gap_recovery_tb.rewinder.answer_mode[index] = ANSWER_RETRIES;
     closed_late = 0;
     start = cycle + 10;
     for (int index = 0; index < 256 + 8; index++) begin
@@ -385,15 +684,21 @@ module recovery_tests;
     end
     gap_recovery_tb.wait_feed_idle();
     cycles(300);
+    polling = 0;
+    wait (!poll_busy);
     gap_recovery_tb.read_register(REG_HEAP_COUNT, count);
     first_requests = requests.size();
-    note($sformatf("HEAP_COUNT %0d with %0d requests sent, %0d gaps closed by a late feed packet", count,
-                   first_requests, closed_late));
-    if (count != 127 && count != 255)
-      fail($sformatf("HEAP_COUNT %0d with a stale timer on every channel, expected a full heap of 127 or 255", count));
-    if (first_requests != count || closed_late != 256 - count)
+    note($sformatf("HEAP_COUNT %0d with %0d requests sent, %0d gaps closed by a late feed packet, highest level seen %0d",
+                   count, first_requests, closed_late, capacity));
+
+    // The parameter sets the capacity, so take it from the level where the count stopped
+    if (capacity != 127 && capacity != 255)
+      fail($sformatf("HEAP_COUNT saturated at %0d, expected a full heap of 127 or 255", capacity));
+    if (count != capacity)
+      fail($sformatf("HEAP_COUNT fell from %0d to %0d with every timer still running", capacity, count));
+    if (first_requests != capacity || closed_late != 256 - capacity)
       fail($sformatf("%0d requests sent and %0d channels waiting with %0d timers in the heap", first_requests,
-                     closed_late, count));
+                     closed_late, capacity));
 
     // New gaps on the last 64 channels, among them those that were left without a timer
     note("heap: new gaps while the heap is full");
@@ -416,6 +721,10 @@ module recovery_tests;
 
     // Every timer runs out at last
     cycles(25_000);
+    /*verilator unroll_disable*/
+    for (int index = 0; index < 256; index++)
+      if (gap_recovery_tb.request_count(8'(index), KIND_RETRY) != (index < 100 && index % 8 == 3 ? 1 : 0))
+        fail($sformatf("channel %0d sent %0d retries", index, gap_recovery_tb.request_count(8'(index), KIND_RETRY)));
     gap_recovery_tb.read_register(REG_HEAP_COUNT, count);
     note($sformatf("HEAP_COUNT %0d after the timeouts", count));
     if (count != 0)
@@ -482,7 +791,7 @@ module recovery_tests;
     for (int channel = 196; channel < 200; channel++)
       mark_escalated(8'(channel));
     cycles(200);
-    gap_recovery_tb.check_counters(.escalations(20), .snap_lost(4));
+    gap_recovery_tb.check_counters(.escalated_drops(20), .escalations(20), .snap_lost(4));
   endtask
 
   // Start the run that the top selects

@@ -227,12 +227,12 @@ module traffic_tests;
     gap_recovery_tb.snapshot.ready_percent = 100;
     gap_recovery_tb.cycles(200);
     gap_recovery_tb.check_counters(.escalations(4), .snap_lost(0));
-    check_released(16, 4);
+    check_released(16);
   endtask
 
-  // Conservation with escalations: released held packets end uncounted, and so may the packets
-  // that escalated their channel, unless they are counted as escalated drops
-  task automatic check_released(int held, int escalating);
+  // Conservation with escalations: released held packets end uncounted, and the packet that
+  // escalated its channel is an escalated drop
+  task automatic check_released(int held);
     bit [31:0] feed_packets;
     bit [31:0] fill_packets;
     bit [31:0] out_packets;
@@ -249,7 +249,7 @@ module traffic_tests;
     note($sformatf("counters: feed %0d, fill %0d, out %0d, duplicates %0d, range drops %0d, escalated drops %0d",
                    feed_packets, fill_packets, out_packets, duplicates, range_drops, escalated_drops));
     ended = out_packets + duplicates + range_drops + escalated_drops + held;
-    if (feed_packets + fill_packets != ended && feed_packets + fill_packets != ended + escalating)
+    if (feed_packets + fill_packets != ended)
       fail($sformatf("packets not conserved: %0d fed and %0d filled, %0d out, %0d dropped, %0d held packets released",
                      feed_packets, fill_packets, out_packets, duplicates + range_drops + escalated_drops, held));
   endtask
