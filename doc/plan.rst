@@ -377,6 +377,63 @@ Every flop but the four reset-synchronizer flops is a scan flop. Eight chains ru
 gates open through their test enable, which is ``scan_en``. Clock gates serve the heap levels,
 the drain buffers, the configuration and counter registers and the wide pipeline registers.
 
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Item
+     - Value
+     - Derivation
+   * - Update slots
+     - one every 2 cycles
+     - Feed and fill headers come at most once every 4 cycles each, so a feed header needs
+       one slot in two and waits at most one cycle. The other slot in two is shared by the
+       fill stream and the internal sources.
+   * - Idle in-order latency
+     - 6 cycles, 7 at most
+     - Pin register (1), at most one cycle of slot wait (1), R (1), D with the decision
+       registered (1), grant in the output register's cycle (1), output register (1). A second
+       wire stage would make 7. The bench measures 6 at every slot phase.
+   * - Beat FIFO of each ingress
+     - 8 beats
+     - A header's decision is registered 3 to 4 cycles after its beat is taken, so 4 beats are
+       in flight at line rate; the other 4 cover the output register's two entries and the
+       grant.
+   * - Feed stall behind recovery
+     - at most 128 cycles a packet
+     - A started fill or drained packet is finished, and packets are at most 128 beats.
+   * - Hold cells
+     - 256 of 64 bytes
+     - A held packet of N beats takes ceil(N/4) cells, and a list takes one more for its
+       sentinel, so at most 128 channels can hold a packet at once.
+   * - Link macro accesses
+     - 0.8 a cycle at most
+     - One write and one read per cell; with 5-beat packets held and drained at once, 2 cells
+       are written and read every 5 cycles.
+   * - Heap capacity
+     - 127 timers
+     - ``HEAP_FLOP_LEVELS`` = 5: 31 entries in flops, 32 in the first regfile and 64 in the
+       second. With one timer per channel a full heap only delays requests. Five levels were
+       chosen from the trial synthesis (55,917 cells against 64,145 with six).
+   * - Sequence span of a held list
+     - below 2\ :sup:`15`
+     - The drain compares 16 bits of sequence, so a packet 2\ :sup:`15` or more beyond the
+       expected value escalates the channel. Requests then never exceed 32,767 packets.
+   * - Timeout
+     - below 2\ :sup:`18` ticks
+     - Deadlines are compared modulo 2\ :sup:`20` with a window of 2\ :sup:`19`, and a due
+       timer pops within a few cycles, so half the window is left as margin.
+   * - Snapshot queue
+     - 16 messages
+     - 14 queued and 2 in the output buffer.
+   * - Core outline
+     - 233 x 146 um
+     - 6,850 um\ :sup:`2` of cells after synthesis and 9,948 um\ :sup:`2` of macros at 50%
+       utilization give 33,600 um\ :sup:`2`, or 1.60:1. The outline is fixed at RTL freeze.
+
 Floorplan and clocking
 ----------------------
 

@@ -1,0 +1,60 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is setup slack in ``func`` mode at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% OCV, 10% on the
+typical-only macros and 33 ps of uncertainty. Every figure rests on the macros' typical-only
+views, so each is an estimate. No run has reached the clock tree, routing or DRC yet, so hold,
+overflow and DRC count are not available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 9 9 8 8 8 18
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth_heap6``
+     - ``4da7d69``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 64,145 cells, 17,904 um\ :sup:`2` with macros
+   * - ``synth_heap5``
+     - ``4da7d69``, 5 levels
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 55,917 cells, 16,963 um\ :sup:`2` with macros
+   * - ``place_first``
+     - ``4da7d69``
+     - global placement
+     - -42.4
+     - -2,585.4
+     - not run
+     - not run
+     - not run
+     - 53% utilization
+   * - ``place_heap5``
+     - ``cb1df26``
+     - global placement
+     - +38.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 54,213 cells, 52.6% utilization
+
+Records: ``synth_heap_levels.rst`` (first two rows) and ``place_first.rst`` (last two).
