@@ -116,21 +116,24 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - high
      - A packet at range 0's start goes straight out when no drain is pending, even with a
        held list. Only packets at or beyond the live edge are appended.
-     - ``test=gaps`` case (a); reference model test
+     - ``test=gaps`` case (a) and the late feed cases; reference model tests
    * - 15
      - An escalation while a packet is written leaves its first cell's link entry stale, and
        the release follows it into another channel's cells.
      - high
      - The writer links its current cell to the packet's sentinel when it abandons it, and a
        written bit per cell makes the drain engine wait before using a link entry.
-     - ``test=retries`` (escalation during a long write, HOLD_FREE before and after)
+     - ``test=retries`` (escalation during a long write, HOLD_FREE before and after);
+       ``test=races`` (escalation for cells as the drain ends)
    * - 16
      - A feed header appended into the sentinel just as the drain's closing operation runs is
        left in a list with no range and no drain pending, and the channel stops.
      - high
      - The drain end operation compares the engine's pointer with the tail and continues the
        drain when packets were appended and no range is open.
-     - ``test=gaps`` case (b), feed header swept across the drain's end
+     - ``test=gaps`` case (b), feed header swept across the drain's end; ``test=races``
+       (drain end while its packet waits, drain reaching a head still being written, range
+       opened while a drain runs)
    * - 17
      - Timers of closed gaps stay in the heap until they expire, so the heap fills and
        healthy channels escalate.
@@ -144,14 +147,16 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - high
      - A waiting feed packet always takes the output first. Order within a channel holds by
        the rules of *Output order* in the plan. Feed stalls are measured in the recovery phase.
-     - ``test=workload`` (recovery phase stall and rate), ``test=hold``
+     - ``test=workload`` (recovery phase: longest ``feed_tready`` low stretch and feed
+       rate), ``test=hold``, ``test=races`` (feed decisions queued behind a drained packet)
    * - 19
      - After a ring reset, a new access is acknowledged by the core's old re-arm and returns
        its result.
      - high
      - The core half captures the command when it takes it and finishes a command whose
        request fell without acknowledging it.
-     - ``test=ring_reset`` (re-arm waiting on ``out_tready`` low)
+     - ``test=ring_reset`` (re-arm held by ``out_tready`` low, then a read that must return
+       its own data)
    * - 20
      - Feed and fill headers at full rate would use every update slot.
      - low
