@@ -35,7 +35,8 @@ latest measured figure and the run that produced it.
 | Strap share | at most 30% of M6 and M7 tracks | M6 15.7%, M7 26.4% | `place_heap5` |
 | Static IR drop | at most 2% per rail | not run | |
 | No M8, M9, V7 or V8 shapes in the GDS | none | no GDS yet | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PARTIAL: lock, design, bench and mutants pass; early checks pass on the placed database | CI |
+| Bench, mutants and coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | 12 of 12 runs pass; 30 of 30 and 20 of 20 caught; 99.7% of lines, 99.5% of branches | CI (`signoff run --only lock,design,bench,mutants,coverage`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PARTIAL: lock, design, bench, mutants and coverage pass; early checks pass on the placed database | CI |
 
 Runs are recorded in `runs/runs.rst`. Figures that rest on the fakeram macros use their
 typical-only Liberty views and are estimates.
@@ -49,7 +50,7 @@ can be a link to another disk.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants), the flow through global placement with its checks, the floorplan check and the early sign-off |
+| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants, coverage), the flow through global placement with its checks, the floorplan check and the early sign-off |
 | `make model-test` | Python reference model tests |
 | `make model` | Murphi models with rumur (outside CI, about 7 minutes) |
 | `make sim` | Every bench run on Verilator |
@@ -61,9 +62,8 @@ can be a link to another disk.
 
 ## Open items
 
-- The layout has not been taken past global placement: scan shift simulation, the clock tree,
-  routing, GDS, the full `signoff run` in both modes at every corner, power and IR drop have
-  not run. Coverage has not joined CI.
+- The layout has not been taken past global placement: the clock tree, routing, GDS, the full
+  `signoff run` in both modes at every corner, power and IR drop have not run.
 - `signoff/pending` lists nothing yet, because no check that the CI run makes is failing.
   The checks that have not run are listed above.
 - In `shift` mode OpenSTA passes no clock edge through a clock gate whose test enable is held
