@@ -10,6 +10,7 @@ all: place
 include model/model.mk
 include model/murphi/murphi.mk
 include tests/unit/unit.mk
+include tests/checks.mk
 include tb/bench.mk
 include flow/flow.mk
 

@@ -191,15 +191,24 @@ module output_merge (
     end
   end
 
+  // Reset the last flag, because out_tlast is a control output that must be known after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_last <= 1'b0;
+    end else if (load_head && skid_valid) begin
+      head_last <= skid_last;
+    end else if (load_head && accept) begin
+      head_last <= beat_last;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_head && skid_valid) begin
       head_data <= skid_data;
       head_keep <= skid_keep;
-      head_last <= skid_last;
     end else if (load_head && accept) begin
       head_data <= beat_data;
       head_keep <= beat_keep;
-      head_last <= beat_last;
     end
     if (!load_head && accept) begin
       skid_data <= beat_data;
