@@ -63,7 +63,23 @@ With RTL ``cb1df26`` the placed design meets the period with 38 ps to spare::
 The scan chains are eight on ``clk`` of 1,250 or 1,251 flops and one on ``ring_clk`` of 161.
 Every flop but the four reset-synchronizer flops is a scan flop.
 
+Final RTL from a clean checkout
+-------------------------------
+
+The same flow, run by ``.ci/run`` from a fresh clone of ``28d586c`` (arrays in the heap
+levels and the snapshot queue, the output's last flag reset), gave::
+
+    54451 1.68E+04 cells
+    u_update.s_gap_small[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1049.47  992.24   57.22 (MET)
+    tns max 0.0
+    check_floorplan: ok   core 233.2 x 145.5 um, 1.60:1 (about 1.6:1)
+    check_floorplan: ok   placed utilization 52.7% (7937 um2 of cells, at most 70%)
+    check_floorplan: ok   M7: 87 straps block 968 of 3644 tracks (26.6%, at most 30%)
+
+2,430 of 59,425 placed instances (4.1%) are SLVT. The chains hold 1,248 or 1,249 flops on
+``clk`` and 161 on ``ring_clk``, 10,148 scan flops in all.
+
 What was not checked: timing in shift mode behind the 49 clock gates (OpenSTA passes no edge
 through a gate whose test enable is held at 1, so the 8,718 endpoints behind them are left to
 sign-off), hold, the clock tree, routing and IR drop. The picture ``place_first.png`` is of
-the five-level run.
+the final run from a clean checkout (``place_ci``).

@@ -57,4 +57,14 @@ overflow and DRC count are not available.
      - not run
      - 54,213 cells, 52.6% utilization
 
-Records: ``synth_heap_levels.rst`` (first two rows) and ``place_first.rst`` (last two).
+   * - ``place_ci``
+     - ``28d586c``
+     - global placement
+     - +57.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 54,451 cells, 52.7% utilization
+
+Records: ``synth_heap_levels.rst`` (first two rows) and ``place_first.rst`` (the rest).

@@ -21,18 +21,18 @@ latest measured figure and the run that produced it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1,111 ps | WNS +38.0 ps, TNS 0 after global placement, ideal clocks (estimate) | `place_heap5` |
+| Core clock, setup at SS | 1,111 ps | WNS +57.2 ps, TNS 0 after global placement, ideal clocks (estimate) | `place_ci` |
 | Hold at SS and FF | met | not run (no clock tree yet) | |
 | Ring clock | 10 ns, asynchronous | ring paths met with 5.7 ns to spare after placement | `place_heap5` |
 | Modes | `func` and `shift` | both SDCs read and checked after placement; early sign-off passes `sdc`, `constrained` and `exceptions` | `place_heap5`, CI |
 | Feed rate | 115 Gb/s | 115.21 Gb/s (`FIGURE feed_gbps`) | bench `test=workload` |
 | Idle in-order latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench `test=latency` |
-| Cells | about 48,000 | 54,213 synthesized with `HEAP_FLOP_LEVELS` = 5 | `place_heap5` |
-| Outline | about 1.6:1, 50% starting utilization | core 233.1 x 145.5 um (1.60:1), 52.6% after placement | `place_heap5` |
+| Cells | about 48,000 | 54,451 synthesized with `HEAP_FLOP_LEVELS` = 5 | `place_ci` |
+| Outline | about 1.6:1, 50% starting utilization | core 233.2 x 145.5 um (1.60:1), 52.7% after placement | `place_ci` |
 | Clock tree | insertion at most 350 ps, skew at most 80 ps | not built | |
-| SLVT share | at most 32% of instances | 5.1% after placement | `place_heap5` |
+| SLVT share | at most 32% of instances | 4.1% after placement | `place_ci` |
 | Signal layers | M1 to M7 | platform built without M8, M9, V7 and V8; routing limited to M7 | `make test-platform` |
-| Strap share | at most 30% of M6 and M7 tracks | M6 15.7%, M7 26.4% | `place_heap5` |
+| Strap share | at most 30% of M6 and M7 tracks | M6 15.7%, M7 26.6% | `place_ci` |
 | Static IR drop | at most 2% per rail | not run | |
 | No M8, M9, V7 or V8 shapes in the GDS | none | no GDS yet | |
 | Bench, mutants and coverage | every run passes; 26 of 30 and 14 of 20 mutants caught; 90% of lines and branches | 12 of 12 runs pass; 30 of 30 and 20 of 20 caught; 99.7% of lines, 99.5% of branches | CI (`signoff run --only lock,design,bench,mutants,coverage`) |
