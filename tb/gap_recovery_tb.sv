@@ -228,25 +228,41 @@ module gap_recovery_tb;
       fail("feed did not go idle");
   endtask
 
-  // Wait until every packet fed has come out and the rewinder has nothing left to send
+  // Wait until every packet fed has come out and the rewinder has nothing left to send. A call
+  // hands its arguments to the process below and waits, so that Verilator compiles the wait once
+  // and not into every test that calls it.
+  int    settle_asked = 0;
+  int    settle_done = 0;
+  int    settle_limit;
+  string settle_what;
+
   task automatic settle(int limit = 200_000, string what = "traffic");
+    settle_limit = limit;
+    settle_what = what;
+    settle_asked++;
+    wait (settle_done == settle_asked);
+  endtask
+
+  initial forever begin
     int waited;
     bit quiet;
+    wait (settle_asked != settle_done);
     waited = 0;
     quiet = 0;
-    while (!quiet && waited < limit) begin
+    while (!quiet && waited < settle_limit) begin
       repeat (16) @(posedge clk);
       waited += 16;
       quiet = feed.idle() && rewinder.pending() == 0 && all_complete();
     end
     if (!quiet) begin
-      fail($sformatf("%s did not settle within %0d cycles (feed %0d, rewinder %0d)", what, limit, feed.pending(),
-                     rewinder.pending()));
+      fail($sformatf("%s did not settle within %0d cycles (feed %0d, rewinder %0d)", settle_what, settle_limit,
+                     feed.pending(), rewinder.pending()));
       for (int i = 0; i < 256; i++)
         check_complete(8'(i));
     end
     repeat (40) @(posedge clk);
-  endtask
+    settle_done++;
+  end
 
   // Core reset with the ring left running; counts from here on start at zero
   task automatic core_reset_pulse(int low_cycles = 20);
@@ -331,17 +347,59 @@ module gap_recovery_tb;
     sink.hold_low = 1;
   endtask
 
-  // Registers
+  // Register accesses run one at a time in the process below. A call queues its access and waits,
+  // so that Verilator compiles the access and its checks once instead of at every call.
+  typedef enum {ACCESS_WRITE, ACCESS_READ, ACCESS_CHECK} access_kind_t;
+
+  typedef struct {
+    access_kind_t kind;
+    bit [15:0]    address;
+    bit [31:0]    value;
+    int           patience;
+    string        name;
+  } access_t;
+
+  access_t   accesses[$];
+  bit [31:0] access_results[$];
+  int        accesses_posted = 0;
+
+  task automatic register_access(access_kind_t kind, bit [15:0] address, bit [31:0] value, int patience,
+                                 string name, output bit [31:0] result);
+    int ticket;
+    ticket = accesses_posted++;
+    accesses.push_back('{kind, address, value, patience, name});
+    while (access_results.size() <= ticket)
+      @(posedge ring_clk);
+    result = access_results[ticket];
+  endtask
+
+  initial forever begin
+    access_t access;
+    bit [31:0] result;
+    while (accesses.size() == 0)
+      @(posedge ring_clk);
+    access = accesses.pop_front();
+    result = 0;
+    case (access.kind)
+      ACCESS_WRITE: ring.write(access.address, access.value, access.patience);
+      ACCESS_READ:  ring.read(access.address, result);
+      default:      ring.check(access.address, access.value, access.name);
+    endcase
+    access_results.push_back(result);
+  end
+
   task automatic write_register(bit [15:0] address, bit [31:0] value, int patience = 4000);
-    ring.write(address, value, patience);
+    bit [31:0] unused;
+    register_access(ACCESS_WRITE, address, value, patience, "", unused);
   endtask
 
   task automatic read_register(bit [15:0] address, output bit [31:0] value);
-    ring.read(address, value);
+    register_access(ACCESS_READ, address, 0, 0, "", value);
   endtask
 
   task automatic expect_register(bit [15:0] address, bit [31:0] value, string name);
-    ring.check(address, value, name);
+    bit [31:0] unused;
+    register_access(ACCESS_CHECK, address, value, 0, name, unused);
   endtask
 
   task automatic configure(int prescaler = 900, int timeout = 1000, int retry_limit = 3, int coalesce = 4);
@@ -471,9 +529,17 @@ module gap_recovery_tb;
     return count;
   endfunction
 
+  // Index of the latest request of a channel, or -1
+  function automatic int last_request(bit [7:0] channel);
+    for (int i = requests.size() - 1; i >= 0; i--)
+      if (requests[i].channel == channel)
+        return i;
+    return -1;
+  endfunction
+
   function automatic void expect_request(int index, bit [7:0] channel, int kind, bit [31:0] first, int count);
     request_t request;
-    if (index >= requests.size()) begin
+    if (index < 0 || index >= requests.size()) begin
       fail($sformatf("request %0d of channel %0d (kind %0d, %0d+%0d) never came", index, channel, kind, first, count));
       return;
     end

@@ -11,6 +11,10 @@ module gap_tests;
   int escalated_drops = 0;
   int escalating_drops = 0;
   int race_escalations = 0;
+  bit [31:0] filler_number = 0;
+  int gaps_part = 0;
+  bit rearm_done = 0;
+  int races_part = 0;
 
   task automatic cycles(int count);
     gap_recovery_tb.cycles(count);
@@ -35,7 +39,7 @@ module gap_tests;
     gap_recovery_tb.lose(channel, first, count);
     gap_recovery_tb.send(channel, first + count, length);
     wait_new_request(channel, seen);
-    gap_recovery_tb.expect_request(requests.size() - 1, channel, KIND_NEW_GAP, first, count);
+    gap_recovery_tb.expect_request(gap_recovery_tb.last_request(channel), channel, KIND_NEW_GAP, first, count);
   endtask
 
   // Send a fill and give it time to be decided
@@ -437,7 +441,21 @@ module gap_tests;
   task automatic expect_last_request(bit [7:0] channel, int kind, bit [31:0] first, int count);
     gap_recovery_tb.wait_feed_idle();
     cycles(60);
-    gap_recovery_tb.expect_request(requests.size() - 1, channel, kind, first, count);
+    gap_recovery_tb.expect_request(gap_recovery_tb.last_request(channel), channel, kind, first, count);
+  endtask
+
+  // Wait until a channel has sent every packet fed to it
+  task automatic wait_complete(bit [7:0] channel, string what);
+    int waited;
+    waited = 0;
+    while (!complete(channel) && waited < 3000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+    end
+    if (!complete(channel))
+      fail($sformatf("%s: channel %0d sent up to %0d of %0d", what, channel, next_out[channel] - 1,
+                     feed_high[channel]));
+    cycles(40);
   endtask
 
   // Ahead packets 2^15 or more beyond the expected value escalate with reason 4
@@ -499,7 +517,7 @@ module gap_tests;
     gap_recovery_tb.expect_hold_free(CELLS, "after the far-ahead escalations");
   endtask
 
-  task automatic gaps();
+  task automatic gaps_first();
     split_trim_close();
     fifth_range();
     later_ranges();
@@ -509,12 +527,18 @@ module gap_tests;
     two_ranges();
     range_start_fills();
     drain_end_sweep();
+  endtask
+
+  task automatic gaps_second();
     range_start_with_list();
     late_feed_at_start();
     feed_held_at_head();
     feed_trims_start_then_fill();
     drain_pending();
     fifth_split();
+  endtask
+
+  task automatic gaps_third();
     malformed();
     compare_boundaries();
     far_ahead();
@@ -567,9 +591,23 @@ module gap_tests;
     bit [7:0] channel;
     packet_t packet;
     note("races: drain reaching a head still being written");
+
+    // Channel 250 takes the lower 140 cells and one more in each step, so that the drain follows
+    // the writer through a band of high cells
+    gap_recovery_tb.send(250, 0);
+    gap_recovery_tb.lose(250, 1);
+    for (int i = 2; i <= 5; i++)
+      gap_recovery_tb.send(250, i, 128);
+    gap_recovery_tb.send(250, 6, 44);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(50);
+    gap_recovery_tb.expect_hold_free(CELLS - 140, "with channel 250 holding 140 cells");
+    filler_number = 7;
     /*verilator unroll_disable*/
     for (int offset = 4; offset <= 64; offset += 4) begin
       channel = 8'(140 + offset / 4);
+      gap_recovery_tb.send(250, filler_number);
+      filler_number++;
       gap_recovery_tb.send(channel, 0);
       gap_recovery_tb.lose(channel, 1);
       gap_recovery_tb.lose(channel, 2, 1, 64);
@@ -585,7 +623,7 @@ module gap_tests;
       gap_recovery_tb.feed.push(packet);
       gap_recovery_tb.fill(channel, 1, start + offset);
       gap_recovery_tb.fill(channel, 3, start + offset + 4);
-      gap_recovery_tb.settle(3000, $sformatf("unwritten head at offset %0d", offset));
+      wait_complete(channel, $sformatf("unwritten head at offset %0d", offset));
     end
   endtask
 
@@ -597,12 +635,9 @@ module gap_tests;
     int index;
     note("races: escalation for cells as the drain ends");
 
-    // Another channel holds every cell but two
-    gap_recovery_tb.send(250, 0);
-    gap_recovery_tb.lose(250, 1);
-    for (int i = 2; i <= 8; i++)
-      gap_recovery_tb.send(250, i, 128);
-    gap_recovery_tb.send(250, 9, 116);
+    // Channel 250 takes every cell but two
+    gap_recovery_tb.send_run(250, filler_number, 3, 128);
+    gap_recovery_tb.send(250, filler_number + 3, 8);
     gap_recovery_tb.wait_feed_idle();
     cycles(50);
     gap_recovery_tb.expect_hold_free(2, "with channel 250 holding the rest");
@@ -648,7 +683,6 @@ module gap_tests;
   // cannot let the feed pass the fill. The output stops inside a drained packet short enough for
   // the drain buffers, so that the drain engine is free for the release.
   task automatic release_waits_for_fill();
-    bit done;
     note("races: re-arm while a fill of the channel waits for the output");
     escalation_grace = 5000;
     gap_recovery_tb.send(240, 0);
@@ -672,22 +706,21 @@ module gap_tests;
     gap_recovery_tb.wait_escalated(241, 2000);
 
     // The re-arm waits for the release, and the feed packet at its edge meanwhile is dropped
-    done = 0;
+    rearm_done = 0;
     fork
       begin
         gap_recovery_tb.rearm_channel(241, 100);
-        done = 1;
+        rearm_done = 1;
       end
-      begin
-        cycles(50);
-        gap_recovery_tb.send(241, 100);
-        escalated_drops++;
-        cycles(300);
-        if (done)
-          fail("the re-arm of channel 241 completed before its queued fill was granted");
-        gap_recovery_tb.sink.hold_low = 0;
-      end
-    join
+    join_none
+    cycles(50);
+    gap_recovery_tb.send(241, 100);
+    escalated_drops++;
+    cycles(300);
+    if (rearm_done)
+      fail("the re-arm of channel 241 completed before its queued fill was granted");
+    gap_recovery_tb.sink.hold_low = 0;
+    wait (rearm_done);
     if (!out_first_cycle.exists(key(241, 1)))
       fail("channel 241 was re-armed before fill 1 left");
     gap_recovery_tb.send_run(241, 100, 2);
@@ -824,7 +857,7 @@ module gap_tests;
     gap_recovery_tb.settle(3000, "decisions behind a drained packet");
   endtask
 
-  task automatic races();
+  task automatic races_first();
 
     // Let timers run out during the run, because each gap takes one and the heap may hold only 127
     gap_recovery_tb.configure(.prescaler(1), .timeout(4000), .retry_limit(7));
@@ -833,6 +866,9 @@ module gap_tests;
     range_opened_in_drain();
     drain_meets_unwritten_head();
     escalation_at_drain_end();
+  endtask
+
+  task automatic races_second();
     release_waits_for_fill();
     drain_round_robin();
     fills_behind_waiting_fill();
@@ -845,17 +881,37 @@ module gap_tests;
   initial begin
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "gaps") begin
-      gaps();
-      gap_recovery_tb.test_finished = 1;
+      gaps_first();
+      gaps_part = 2;
     end
   end
 
   initial begin
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "races") begin
-      races();
-      gap_recovery_tb.test_finished = 1;
+      races_first();
+      races_part = 2;
     end
+  end
+
+  // Go on in processes of their own, because Verilator compiles each process with every task it
+  // calls inlined, and one large coroutine takes minutes to compile
+  initial begin
+    wait (gaps_part == 2);
+    gaps_second();
+    gaps_part = 3;
+  end
+
+  initial begin
+    wait (gaps_part == 3);
+    gaps_third();
+    gap_recovery_tb.test_finished = 1;
+  end
+
+  initial begin
+    wait (races_part == 2);
+    races_second();
+    gap_recovery_tb.test_finished = 1;
   end
 
 endmodule

@@ -10,6 +10,8 @@ module recovery_tests;
 
   bit background_run = 0;
   int escalations = 0;
+  int retries_part = 0;
+  bit rearm_done = 0;
 
   task automatic cycles(int count);
     gap_recovery_tb.cycles(count);
@@ -168,29 +170,41 @@ module recovery_tests;
     gap_recovery_tb.settle(2000, "channel 38");
   endtask
 
-  // The token bucket starts full, sends its depth at once and then one request per interval
+  // The token bucket is full when the limit is turned on and holds no more than its depth once the
+  // depth is lowered, so it sends two requests at once and then one per interval. The new-gap
+  // vector is served round robin, so a gap on a lower channel opened meanwhile comes last.
   task automatic token_bucket();
+    bit [7:0] expected_order[6] = '{53, 54, 55, 56, 57, 48};
     int first;
     int waited;
     longint spacing;
     note("retries: token bucket of two tokens, one every 2,500 cycles");
-    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 2);
     gap_recovery_tb.write_register(REG_TOKEN_INTERVAL, 2500);
+    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 2);
     first = requests.size();
     for (int channel = 53; channel < 58; channel++) begin
       gap_recovery_tb.send(8'(channel), 0);
       gap_recovery_tb.lose(8'(channel), 1);
       gap_recovery_tb.send(8'(channel), 2);
     end
+    gap_recovery_tb.send(48, 0);
+    gap_recovery_tb.wait_feed_idle();
+    gap_recovery_tb.lose(48, 1);
+    gap_recovery_tb.send(48, 2);
     waited = 0;
-    while (requests.size() < first + 5 && waited < 10_000) begin
+    while (requests.size() < first + 6 && waited < 12_000) begin
       @(posedge gap_recovery_tb.clk);
       waited++;
     end
-    if (requests.size() < first + 5) begin
-      fail($sformatf("%0d of 5 new-gap requests sent under the token bucket", requests.size() - first));
+    if (requests.size() < first + 6) begin
+      fail($sformatf("%0d of 6 new-gap requests sent under the token bucket", requests.size() - first));
     end else begin
-      for (int i = first + 1; i < first + 5; i++) begin
+      for (int i = first; i < first + 6; i++) begin
+        if (requests[i].channel != expected_order[i - first])
+          fail($sformatf("request %0d under the token bucket is for channel %0d, expected %0d", i - first + 1,
+                         requests[i].channel, expected_order[i - first]));
+        if (i == first)
+          continue;
         spacing = requests[i].cycle - requests[i - 1].cycle;
         note($sformatf("request %0d after %0d cycles", i - first + 1, spacing));
         if (i == first + 1 && spacing > 40)
@@ -204,7 +218,53 @@ module recovery_tests;
     gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 16);
     for (int channel = 53; channel < 58; channel++)
       gap_recovery_tb.fill(8'(channel), 1);
+    gap_recovery_tb.fill(48, 1);
     gap_recovery_tb.settle(2000, "token bucket");
+  endtask
+
+  // The retry-due vector is served round robin as well. One token every 2,500 cycles holds the
+  // retries back until three channels are due together, and round robin from the channel served
+  // last takes the lowest of them last.
+  task automatic retries_round_robin();
+    bit [7:0] expected_order[4] = '{10, 20, 25, 5};
+    int order[$];
+    int waited;
+    note("retries: retries due together are served round robin");
+    gap_recovery_tb.write_register(REG_TIMEOUT, 3000);
+    /*verilator unroll_disable*/
+    foreach (expected_order[i]) begin
+      gap_recovery_tb.send(expected_order[i], 0);
+      gap_recovery_tb.lose(expected_order[i], 1);
+      gap_recovery_tb.send(expected_order[i], 2);
+      gap_recovery_tb.wait_feed_idle();
+      cycles(i == 0 ? 10 : 500);
+    end
+    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 1);
+    gap_recovery_tb.write_register(REG_TOKEN_INTERVAL, 2500);
+    waited = 0;
+    while (order.size() < 4 && waited < 15_000) begin
+      cycles(16);
+      waited += 16;
+      order.delete();
+      foreach (requests[i])
+        if (requests[i].kind == KIND_RETRY && requests[i].channel inside {5, 10, 20, 25})
+          order.push_back(requests[i].channel);
+    end
+    if (order.size() < 4) begin
+      fail($sformatf("%0d of 4 retries sent", order.size()));
+    end else begin
+      note($sformatf("first retries for channels %0d, %0d, %0d and %0d", order[0], order[1], order[2], order[3]));
+      /*verilator unroll_disable*/
+      foreach (expected_order[i])
+        if (order[i] != expected_order[i])
+          fail($sformatf("retry %0d is for channel %0d, expected %0d", i + 1, order[i], expected_order[i]));
+    end
+    gap_recovery_tb.write_register(REG_TOKEN_INTERVAL, 0);
+    gap_recovery_tb.write_register(REG_TOKEN_DEPTH, 16);
+    foreach (expected_order[i])
+      gap_recovery_tb.fill(expected_order[i], 1);
+    gap_recovery_tb.settle(2000, "retries round robin");
+    gap_recovery_tb.write_register(REG_TIMEOUT, 300);
   endtask
 
   // Timeouts count ticks of PRESCALER cycles, and a new PRESCALER takes effect from the next tick
@@ -246,7 +306,7 @@ module recovery_tests;
       fail($sformatf("third retry %0d cycles after the second, expected three ticks of 100", spacing));
     gap_recovery_tb.fill(39, 1);
     gap_recovery_tb.settle(2000, "prescaler ticks");
-    gap_recovery_tb.write_register(REG_PRESCALER, 1);
+    gap_recovery_tb.write_register(REG_PRESCALER, 0);
     cycles(200);
   endtask
 
@@ -396,6 +456,7 @@ module recovery_tests;
   task automatic escalate_in_write();
     int index;
     int waited;
+    packet_t packet;
     note("retries: escalation during a long write");
     gap_recovery_tb.expect_hold_free(CELLS, "before the write case");
     fork
@@ -420,9 +481,13 @@ module recovery_tests;
     for (int i = 2; i <= 5; i++)
       gap_recovery_tb.send(33, i, 16, 5);
 
-    // Start each long write 64 cycles before the retry that escalates
+    // Start each long write 64 cycles before the retry that escalates. The feed packet comes with
+    // idle cycles between its beats, so that the escalation may also meet a writer waiting for one.
     wait_retry(32, 1, 3, index);
-    gap_recovery_tb.send(32, 3, 128, 9, 0, requests[index].cycle + 300 - 64);
+    packet = make_packet(32, 3, 128, 9);
+    packet.not_before = requests[index].cycle + 300 - 64;
+    packet.beat_gap = 2;
+    gap_recovery_tb.feed.push(packet);
     wait_retry(34, 1, 3, index);
     gap_recovery_tb.fill(34, 2, requests[index].cycle + 300 - 64);
 
@@ -460,8 +525,10 @@ module recovery_tests;
       fail($sformatf("%s: the escalation did not fall inside the write", what));
   endfunction
 
-  task automatic retries();
-    gap_recovery_tb.configure(.prescaler(1), .timeout(300), .retry_limit(3));
+  task automatic retries_first();
+
+    // A prescaler of 0 counts as 1
+    gap_recovery_tb.configure(.prescaler(0), .timeout(300), .retry_limit(3));
     escalation_grace = 5000;
 
     // Let the tick that was running at the old prescaler end before timing anything
@@ -471,6 +538,9 @@ module recovery_tests;
     gap_recovery_tb.write_register(REG_TIMEOUT, 3000);
     new_gap_keeps_timer();
     rearm_marks_timer();
+  endtask
+
+  task automatic retries_second();
     gap_recovery_tb.write_register(REG_TIMEOUT, 20_000);
     token_bucket();
     prescaler_ticks();
@@ -478,6 +548,10 @@ module recovery_tests;
     coalesced_retry(58, 6, 19);
     coalesced_retry(59, 7, 29);
     inserts_during_pops();
+    retries_round_robin();
+  endtask
+
+  task automatic retries_third();
     escalate_in_drain();
     escalate_in_write();
     gap_recovery_tb.check_counters(.escalations(escalations), .snap_lost(0));
@@ -494,7 +568,6 @@ module recovery_tests;
     longint group_start;
     int group_beats;
     int length;
-    bit done;
 
     // The timeout outlasts this part, so channel 50's timer is still in the heap at its re-arm
     note("hold: filling the hold buffer");
@@ -521,19 +594,18 @@ module recovery_tests;
     gap_recovery_tb.lose(52, 1);
     gap_recovery_tb.send(52, 2, 128, 16);
     gap_recovery_tb.wait_escalated(52, 2000);
-    done = 0;
+    rearm_done = 0;
     fork
       begin
         gap_recovery_tb.rearm_channel(52, 300);
-        done = 1;
+        rearm_done = 1;
       end
-      begin
-        cycles(400);
-        if (done)
-          fail("the re-arm of channel 52 completed before the drain engine released it");
-        gap_recovery_tb.sink.hold_low = 0;
-      end
-    join
+    join_none
+    cycles(400);
+    if (rearm_done)
+      fail("the re-arm of channel 52 completed before the drain engine released it");
+    gap_recovery_tb.sink.hold_low = 0;
+    wait (rearm_done);
     gap_recovery_tb.expect_state(52, 300, 0, 0, 0, 0, 0, "after the re-arm");
     gap_recovery_tb.send_run(52, 300, 2);
     gap_recovery_tb.wait_feed_idle();
@@ -798,9 +870,23 @@ module recovery_tests;
   initial begin
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "retries") begin
-      retries();
-      gap_recovery_tb.test_finished = 1;
+      retries_first();
+      retries_part = 2;
     end
+  end
+
+  // Go on in processes of their own, because Verilator compiles each process with every task it
+  // calls inlined, and one large coroutine takes minutes to compile
+  initial begin
+    wait (retries_part == 2);
+    retries_second();
+    retries_part = 3;
+  end
+
+  initial begin
+    wait (retries_part == 3);
+    retries_third();
+    gap_recovery_tb.test_finished = 1;
   end
 
   initial begin
