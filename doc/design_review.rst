@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and
-the plan, and were asked to break it with concrete cases. A second reading of the plan against
-the requirements added cases 14 to 19. Each row gives the failing case, its severity, the fix
+The plan was reviewed before design work, with only the statement of work and the plan at
+hand, by working concrete cases through it. A second reading of the plan against the
+requirements added cases 14 to 19. Each row gives the failing case, its severity, the fix
 now in the specification (or why there is none) and the test or run that covers it. Bench runs
 are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
 
