@@ -490,14 +490,6 @@ module gap_recovery_tb;
       expect_register(REG_SNAP_LOST, snap_lost, "SNAP_LOST");
   endtask
 
-  // A register whose value the specification leaves between two bounds
-  task automatic expect_register_between(bit [15:0] address, bit [31:0] low, bit [31:0] high, string name);
-    bit [31:0] value;
-    read_register(address, value);
-    if (value < low || value > high)
-      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
-  endtask
-
   // With no escalation every accepted header ends once: sent, a duplicate or a range drop
   task automatic check_conservation();
     bit [31:0] feed_packets;
