@@ -1,5 +1,6 @@
 # gap_recovery build
 
+SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/gap_recovery.toml
 SIGNOFF_JOBS ?= 8
 
@@ -26,6 +27,6 @@ signoff-early:
 ci:
 	bash .ci/run
 
-# every check of the sign-off command on the current layout
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+# the layout from the sources, then every check of the sign-off command and the project's own
+signoff: final
+	scripts/signoff_all.sh $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS)

@@ -430,9 +430,18 @@ Sizes and margins
      - 16 messages
      - 14 queued and 2 in the output buffer.
    * - Core outline
-     - 233 x 146 um
-     - 6,850 um\ :sup:`2` of cells after synthesis and 9,948 um\ :sup:`2` of macros at 50%
-       utilization give 33,600 um\ :sup:`2`, or 1.60:1. The outline is fixed at RTL freeze.
+     - 233.2 x 145.5 um
+     - 7,056 um\ :sup:`2` of standard cells in the frozen RTL's synthesized netlist and
+       9,948 um\ :sup:`2` of macros at 50% utilization give 34,009 um\ :sup:`2`. The core is
+       33,941 um\ :sup:`2` at 1.60:1, inside a die of 237.6 x 150.1 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5e4c822``, whose synthesized netlist has 54,451 cells and
+7,056 um\ :sup:`2` of standard-cell area besides the macros. The core outline above follows
+from it and is fixed. A later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed with that reason in ``runs/runs.rst``.
 
 Floorplan and clocking
 ----------------------

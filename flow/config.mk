@@ -50,6 +50,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/io_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
 
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export GAP_FLOW_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers keep the tree within its 350 ps insertion cap, and the clock gates,
+# which the tree builder clusters like macros, stay in clusters of 50 um or less.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -macro_clustering_max_diameter 50
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GDS: the fakeram macros have no layout
+export GDS_ALLOW_EMPTY = fake.*

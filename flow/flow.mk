@@ -1,4 +1,4 @@
-# Flow through global placement
+# Flow from synthesis to GDS
 
 include $(dir $(lastword $(MAKEFILE_LIST)))platform.mk
 
@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image cts grt route final
 
 # Each stage starts again from the database that the stage before saved.
 define run_synth
@@ -47,16 +47,25 @@ define run_checks
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_shift
 endef
 
-place: $(FLOW_RESULTS)/2_floorplan.odb | platform
+define run_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(run_checks)
+endef
+
+place: $(FLOW_RESULTS)/2_floorplan.odb | platform
+	$(run_place)
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: | $(FLOW_RESULTS)/2_floorplan.odb platform
+	$(run_place)
 
 check-place:
 	$(run_checks)
 
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
+
 check-floorplan:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
-	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(PROJECT_ROOT)/flow/config.mk
+	  --odb $(FLOORPLAN_ODB) --synth-odb $(FLOW_RESULTS)/1_synth.odb --config $(PROJECT_ROOT)/flow/config.mk
 
 # Routing on M9 must fail the same check.
 check-floorplan-bad:
@@ -67,3 +76,30 @@ check-floorplan-bad:
 place-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(FLOW_REPORTS)/place_gp.png \
 	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl
+
+# Placement repair, the clock tree with timing repair after it, then routing.
+# A stage's database is made when it is missing; the named targets always rerun.
+RUN_CTS = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+RUN_GRT = $(ORFS) do-5_1_grt
+RUN_ROUTE = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+RUN_FINAL = $(ORFS) do-finish do-gds
+
+cts: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
+	$(RUN_CTS)
+$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
+	$(RUN_CTS)
+
+grt: | $(FLOW_RESULTS)/4_cts.odb platform
+	$(RUN_GRT)
+$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb platform
+	$(RUN_GRT)
+
+route: | $(FLOW_RESULTS)/5_1_grt.odb platform
+	$(RUN_ROUTE)
+$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb platform
+	$(RUN_ROUTE)
+
+final: | $(FLOW_RESULTS)/5_route.odb platform
+	$(RUN_FINAL)
+$(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb platform
+	$(RUN_FINAL)

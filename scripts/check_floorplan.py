@@ -12,6 +12,8 @@ BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 TOLERANCE_UM = 0.5
 MAX_PLACED_UTILIZATION = 70.0
 MAX_STRAP_SHARE = 30.0
+MAX_SLVT_SHARE = 32.0
+PHYSICAL = re.compile(r"^(FILLER|DECAP)")
 
 # macros by role: master, instance pattern
 MACROS = {
@@ -114,7 +116,7 @@ def check_outline(block, synth_block, settings, dbu):
     wanted = (synthesized + macro_area) / 0.50
     report(abs(core_area / wanted - 1) <= 0.02,
            f"core {core_area:.0f} um2 for {synthesized:.0f} um2 of synthesized cells and {macro_area:.0f} um2 of macros at 50% ({wanted:.0f} um2)")
-    placed = area(block.getInsts(), False)
+    placed = area([inst for inst in block.getInsts() if not PHYSICAL.match(inst.getMaster().getName())], False)
     utilization = 100 * (placed + macro_area) / core_area
     report(utilization <= MAX_PLACED_UTILIZATION,
            f"placed utilization {utilization:.1f}% ({placed:.0f} um2 of cells, at most {MAX_PLACED_UTILIZATION:.0f}%)")
@@ -368,6 +370,16 @@ def check_straps(db, block, dbu):
         report(straps and share <= MAX_STRAP_SHARE, f"{name}: {len(straps)} straps block {blocked} of {len(tracks)} tracks ({share:.1f}%, at most {MAX_STRAP_SHARE:.0f}%)")
 
 
+def check_vt(block):
+    print("check_floorplan: threshold voltage mix")
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not PHYSICAL.match(inst.getMaster().getName())]
+    slvt = sum(inst.getMaster().getName().endswith("_SL") for inst in cells)
+    share = 100 * slvt / max(len(cells), 1)
+    report(cells and share <= MAX_SLVT_SHARE,
+           f"{slvt} of {len(cells)} instances are SLVT ({share:.1f}%, at most {MAX_SLVT_SHARE:.0f}%; fill and decap cells left out)")
+
+
 def finish():
     if failures:
         print(f"check_floorplan: {len(failures)} failed")
@@ -398,6 +410,7 @@ def main():
     check_pins(block, macros, dbu)
     check_scan(block, arguments.require_chains)
     check_straps(db, block, dbu)
+    check_vt(block)
     return finish()
 
 

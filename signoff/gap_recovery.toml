@@ -1,5 +1,5 @@
 # gap_recovery sign-off configuration
-include = "signoff/gap_recovery.limits.toml"
+include = ["signoff/gap_recovery.limits.toml", "signoff/gap_recovery.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -73,3 +73,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "the flow swaps every flop but the reset synchronizers for a scan flop and stitches the chains after synthesis"
+
+# ring bridge handshake, both directions
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_q"]
+reason = "the ring's request, held high until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_q", "u_bridge.core_ready_q"]
+reason = "the core's acknowledge and its registered ready, each held until the other side answers"
+
+# ring bridge data, stable while the handshake that qualifies it is in flight
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_op_q", "u_ring.req_address_q", "u_ring.req_wdata_q"]
+reason = "the command is held from the request until the acknowledge, and the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.rdata_q", "u_bridge.error_q"]
+reason = "the result is written before the acknowledge rises, and the ring reads it on the synchronized acknowledge"
+
+# resets, asserted at once and released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is released through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the resets reach the flops straight from their pins, which the tester holds still while it shifts"

@@ -32,3 +32,63 @@ four-state-bad:
 	@if [ "$$(cat build/fourstate/bad.status)" = 0 ]; then echo "four-state-bad: the unreset register passed"; exit 1; fi
 	@grep -q '^out_tvalid unknown at' build/fourstate/bad.log || { echo "four-state-bad: out_tvalid stayed known"; exit 1; }
 	@echo "four-state-bad: the unreset register was caught"
+
+# layout checks on a faulty copy of the placed database
+LAYOUT_FAULTS := straps slvt utilization
+LAYOUT_FAULT_straps := M7: .* straps block
+LAYOUT_FAULT_slvt := instances are SLVT
+LAYOUT_FAULT_utilization := placed utilization
+
+.PHONY: layout-checks-bad $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))
+layout-checks-bad: $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))
+
+# Each fault must fail the floorplan check on its own line.
+$(addprefix layout-check-bad-,$(LAYOUT_FAULTS)): layout-check-bad-%:
+	@mkdir -p build/layout_faults
+	openroad -python -exit $(CHECKS_DIR)cases/layout_fault.py --odb $(SCAN_ODB) --fault $* --out build/layout_faults/$*.odb
+	@{ openroad -python -exit $(CHECKS_ROOT)/scripts/check_floorplan.py --require-chains --odb build/layout_faults/$*.odb \
+	    --synth-odb $(dir $(SCAN_ODB))1_synth.odb --config $(CHECKS_ROOT)/flow/config.mk; echo $$? >build/layout_faults/$*.status; } 2>&1 \
+	    | tee build/layout_faults/$*.log
+	@if [ "$$(cat build/layout_faults/$*.status)" = 0 ]; then echo "layout-check-bad-$*: the fault passed"; exit 1; fi
+	@grep -Eq 'FAIL .*$(LAYOUT_FAULT_$*)' build/layout_faults/$*.log || { echo "layout-check-bad-$*: failed, but not on the fault"; exit 1; }
+	@echo "layout-check-bad-$*: the fault was caught"
+
+# GDS layers
+KLAYOUT_PYTHON ?= python3
+GDS_LYT := build/platform/asap7_m7/KLayout/asap7.lyt
+.PHONY: check-gds check-gds-bad
+
+check-gds:
+	$(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_gds.py --gds $(FLOW_RESULTS)/6_final.gds --lyt $(GDS_LYT)
+
+# A box on M8 must fail the GDS check.
+check-gds-bad: platform
+	@mkdir -p build/gds_fault
+	$(KLAYOUT_PYTHON) $(CHECKS_DIR)cases/gds_fault.py build/gds_fault/m8.gds
+	@{ $(KLAYOUT_PYTHON) $(CHECKS_ROOT)/scripts/check_gds.py --gds build/gds_fault/m8.gds --lyt $(GDS_LYT); \
+	    echo $$? >build/gds_fault/m8.status; } 2>&1 | tee build/gds_fault/m8.log
+	@if [ "$$(cat build/gds_fault/m8.status)" = 0 ]; then echo "check-gds-bad: the M8 box passed"; exit 1; fi
+	@grep -q 'FAIL M8 (80/0): 1 shapes' build/gds_fault/m8.log || { echo "check-gds-bad: failed, but not on M8"; exit 1; }
+	@echo "check-gds-bad: the M8 box was caught"
+
+# clock insertion delay and skew, one corner a session
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_CORNERS := SS TT FF
+.PHONY: check-clock-tree check-clock-tree-bad $(addprefix check-clock-tree-,$(CLOCK_CORNERS))
+check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_CORNERS))
+
+$(addprefix check-clock-tree-,$(CLOCK_CORNERS)): check-clock-tree-%:
+	@mkdir -p build/clock_tree
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl 2>&1 | tee build/clock_tree/$*.log; \
+	  exit $${PIPESTATUS[0]}
+
+# Delay cells in front of one macro's clock pin must fail on skew.
+check-clock-tree-bad:
+	@mkdir -p build/clock_tree
+	@{ CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=SS PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_EDIT=$(CHECKS_DIR)cases/clock_late_macro.tcl \
+	    openroad -no_init -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl; echo $$? >build/clock_tree/bad.status; } 2>&1 \
+	    | tee build/clock_tree/bad.log
+	@if [ "$$(cat build/clock_tree/bad.status)" = 0 ]; then echo "check-clock-tree-bad: the late macro passed"; exit 1; fi
+	@grep -q 'FAIL clk skew' build/clock_tree/bad.log || { echo "check-clock-tree-bad: failed, but not on skew"; exit 1; }
+	@echo "check-clock-tree-bad: the late macro was caught"

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config="$1"
+jobs="$2"
+results=build/flow/results/asap7/gap_recovery/base
+passed=0
+failed=0
+failures=()
+
+# run one check and count it
+check() {
+  local name="$1"
+  shift
+  echo "=== signoff: ${name}"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== signoff: ${name}: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+    echo "=== signoff: ${name}: FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+# the project's own checks on the final layout
+check "floorplan, scan, straps and Vt mix" make --no-print-directory check-floorplan FLOORPLAN_ODB="${results}/6_final.odb"
+check "layout checks fail on bad inputs" make --no-print-directory layout-checks-bad
+check "no M8, M9, V7, V8 or V9 shapes in the GDS" make --no-print-directory check-gds
+check "GDS check fails on an M8 shape" make --no-print-directory check-gds-bad
+check "clock insertion delay and skew" make --no-print-directory check-clock-tree
+check "clock check fails on a late macro" make --no-print-directory check-clock-tree-bad
+check "scan shift through every chain" make --no-print-directory scan-sim SCAN_ODB="${results}/6_final.odb"
+check "scan shift fails on a cut chain" make --no-print-directory scan-sim-bad SCAN_ODB="${results}/6_final.odb"
+check "four-state reset simulation" make --no-print-directory four-state
+check "four-state simulation fails on an unreset valid" make --no-print-directory four-state-bad
+
+# the sign-off command, every level, mode and corner
+check "signoff run" signoff run "${config}" -j "${jobs}" --out build/signoff/full
+
+for name in "${failures[@]}"; do
+  echo "failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
