@@ -3,9 +3,13 @@ include = ["signoff/gap_recovery.limits.toml", "signoff/gap_recovery.bumps.toml"
 design = "design.json"
 patience = 4
 
+# the final database; -D stage=4_cts reads an earlier one while the flow runs
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/gap_recovery/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/gap_recovery/base/6_final.odb"
+odb = "build/flow/results/asap7/gap_recovery/base/$stage.odb"
 gds = "build/flow/results/asap7/gap_recovery/base/6_final.gds"
 
 # seven-metal technology first, then the cells that the flow places
@@ -74,6 +78,27 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "the flow swaps every flop but the reset synchronizers for a scan flop and stitches the chains after synthesis"
 
+# bits that the formats fix
+[[allow]]
+what = "constant_output"
+names = ["out_tkeep[0]"]
+reason = "tkeep is contiguous from bit 0 and never zero, so its bit 0 is always high"
+
+[[allow]]
+what = "constant_output"
+names = ["rewind_data[14]", "rewind_data[15]"]
+reason = "the request kind is 1 or 2, so its two upper bits are always low"
+
+[[allow]]
+what = "constant_output"
+names = ["snap_data[11]", "snap_data[15]"]
+reason = "the escalation reason is 1 to 4 and the retry count is three bits wide, so their top bits are always low"
+
+[[allow]]
+what = "unread_input"
+names = ["feed_tkeep[0]", "fill_tkeep[0]"]
+reason = "tkeep is contiguous from bit 0 and never zero, so bit 0 carries no information and is not read"
+
 # ring bridge handshake, both directions
 [[crossing]]
 scheme = "synchroniser"
@@ -88,12 +113,12 @@ reason = "the core's acknowledge and its registered ready, each held until the o
 # ring bridge data, stable while the handshake that qualifies it is in flight
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.req_op_q", "u_ring.req_address_q", "u_ring.req_wdata_q"]
+from = ["u_ring.req_op", "u_ring.req_address", "u_ring.req_wdata"]
 reason = "the command is held from the request until the acknowledge, and the core captures it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.rdata_q", "u_bridge.error_q"]
+from = ["u_bridge.ring_rdata", "u_bridge.ring_error"]
 reason = "the result is written before the acknowledge rises, and the ring reads it on the synchronized acknowledge"
 
 # resets, asserted at once and released through reset_sync
