@@ -458,3 +458,12 @@ the issuer, under the rewinder and snapshot pins.
 
 The clock enters at the middle of the north edge. One tree serves ``clk``, with the macro clock
 pins on the register tree, within 350 ps of insertion delay and 80 ps of skew at every corner.
+The tree is built from SLVT ``BUFx12`` buffers, with clock wires estimated on M5. The tree
+builder treats the 49 clock gates like macros and balances them in clusters, which are kept
+within 50 um. The macro clock pins are taken off the net before the tree is built, and each is
+then driven by a buffer of its own that is fed from the same net as the nearest leaf buffer of
+the register tree, so the macros are clocked at the depth of the flops around them.
+``ring_clk`` has a small tree of its own.
+
+The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
+block. No partition or timing model stands between the registers and the ports.

@@ -58,7 +58,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the tree within its 350 ps insertion cap, and the clock gates,
 # which the tree builder clusters like macros, stay in clusters of 50 um or less.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -macro_clustering_max_diameter 50
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
 # routing

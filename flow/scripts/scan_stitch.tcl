@@ -105,16 +105,31 @@ proc drive_port {name net} {
   odb::dbNet_destroy $old
 }
 
-# Order flops in bands of 10 um, up the block and back and forth across each band.
+# Order flops in bands of 10 um, up the block and back and forth across each
+# band. Within a band, the flops under one clock net (the port's or a clock
+# gate's) follow each other, so that few shift paths cross between branches of
+# the clock tree, which differ in latency and would need hold buffers.
 proc serpentine {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sums {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr {int($y / (10.0 * $dbu))}]
+    set key [list $band [[[$inst findITerm CLK] getNet] getName]]
+    dict lappend sums $key $x
+  }
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set band [expr {int($y / (10.0 * $dbu))}]
-    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    set key [list $band [[[$inst findITerm CLK] getNet] getName]]
+    set xs [dict get $sums $key]
+    set group [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    set sign [expr {$band % 2 ? -1 : 1}]
+    lappend keyed [list $band [expr {$sign * $group}] [expr {$sign * $x}] $inst]
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+  set sorted [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $keyed]]]
+  return [lmap entry $sorted { lindex $entry 3 }]
 }
 
 # Connect one chain from its input port to its output port, ending on a
