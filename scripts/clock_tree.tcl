@@ -89,17 +89,45 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend sinks [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $inst]
     }
   }
 }
 puts "clock_tree: [llength $sinks] sink pins"
 
+# The clock gate above a sink, or its clock port, through the tree's buffers.
+proc gate_of {inst} {
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+      break
+    }
+  }
+  for {set depth 0} {$depth < 32 && $net ne "" && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? "?" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "?"
+}
+
 # latest rising arrival at each sink, by clock
 set rise rise
 sta::worst_slack_cmd max
 set unclocked {}
-foreach pin $sinks {
+foreach sink $sinks {
+  lassign $sink pin inst
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     lappend unclocked [get_full_name $pin]
@@ -109,6 +137,7 @@ foreach pin $sinks {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rise max]
   set arrival [expr {[$path arrival] * 1e12}]
   dict lappend arrivals $clock [list $arrival [get_full_name $pin]]
+  dict lappend branches [gate_of $inst] $arrival
 }
 report_line [expr {[llength $unclocked] == 0}] "[llength $unclocked] sinks without exactly one clock [lrange $unclocked 0 4]"
 
@@ -126,6 +155,17 @@ foreach clock {clk ring_clk} {
     $clock $corner [llength $sorted] $early $early_pin $late $late_pin $mean]
   report_line [expr {$late <= $max_insertion_ps}] [format "%s insertion delay %.1f ps at %s, at most %d" $clock $late $corner $max_insertion_ps]
   report_line [expr {$skew <= $max_skew_ps}] [format "%s skew %.1f ps at %s, at most %d" $clock $skew $corner $max_skew_ps]
+}
+
+# arrivals under each clock gate, for the record
+foreach branch [lsort [dict keys $branches]] {
+  set values [dict get $branches $branch]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend rows [list $mean $branch [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row mean branch count low high
+  puts [format "clock_tree: branch %-50s %5d sinks %6.1f to %6.1f ps, mean %6.1f" $branch $count $low $high $mean]
 }
 
 puts "clock_tree: [expr {$failures == 0 ? {passed} : "$failures failed"}]"

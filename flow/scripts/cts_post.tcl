@@ -1,9 +1,9 @@
 # After the clock tree
 #
-# 1. Each macro clock pin taken off in cts_pre.tcl joins the net that feeds the
-#    leaf buffer nearest to the pin. The macro is then clocked one buffer ahead
-#    of the flops around it, which gives its inputs' 50 ps hold time some room
-#    and its 218 ps read some setup slack.
+# 1. Each macro clock pin taken off in cts_pre.tcl is driven by a new buffer,
+#    of the leaf buffers' own kind, fed from the net that feeds the leaf buffer
+#    nearest to the pin. The macro is then clocked at the depth of the flops
+#    around it, and its wire loads no leaf buffer's input net.
 # 2. The constraints are read again with the tree built, so that port budgets
 #    count from the registers' mean clock arrival, and timing is repaired for
 #    setup and hold at the slow and fast corners.
@@ -92,8 +92,20 @@ foreach entry $::gap_macro_clock_pins {
     }
   }
   set feed [[$best findITerm A] getNet]
-  $iterm connect $feed
-  puts "cts_post: $instName/$pinName on [$feed getName], beside [$best getName] ([expr {$bestDistance / 1000.0}] um away)"
+  set name "gap_macro_clkbuf_$added"
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set net [odb::dbNet_create $block "gap_macro_clk_$added"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # Place it beside the pin, on the logic's side of the macro; legalised below.
+  set box [$inst getBBox]
+  set bx [expr {$px <= ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2000 : [$box xMax] + 1000}]
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  puts "cts_post: $instName/$pinName on $name, fed like [$best getName] ([expr {$bestDistance / 1000.0}] um away)"
   incr added
 }
 global_connect
