@@ -76,6 +76,34 @@ macro clock pins of ``clk``.
 
 The flow now uses SLVT ``BUFx12`` and gate clusters within 50 um (``CTS_ARGS``). The regfile
 macros were first hung under a buffer that also fed clock gates, 160 ps early; the hook now
-takes only buffers that drive flops alone. The margin is thin, 7 ps on insertion and 2 ps on
-skew before routing, and the latest sinks are the store register of the hold buffer and the
-control counters.
+takes only buffers that drive flops alone.
+
+These sessions loaded the slow and the fast corner together, and the arrivals they give are
+about 50 ps later than those of one corner alone. The clock script loads one corner a session,
+as sign-off does, and its figures are the ones that count.
+
+Scan stitched by clock branch (``cts_stitch``)
+----------------------------------------------
+
+The chains now visit the flops of one clock net together within each 10 um band, the macro
+clock pins were joined straight to the net that feeds the nearest leaf buffer, and the hold
+margin was cut from 15 to 5 ps. Placement met the period with 18 ps to spare. After the tree::
+
+    worst slack max -35.46
+    worst slack min -67.75
+    [INFO RSZ-0046] Found 1357 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3724 hold buffers.
+    worst slack max 12.08
+    worst slack min -0.49
+
+Hold repair took 3,724 buffers in place of more than 12,000. The clock script at SS
+(placement parasitics) gave 333.9 ps of insertion and 136.3 ps of skew::
+
+    clock_tree: branch u_issuer.u_snap_clock_gate.u_icg    420 sinks  228.1 to  231.0 ps, mean  229.3
+    clock_tree: branch u_update.u_d_gate.u_icg             537 sinks  197.6 to  235.1 ps, mean  230.4
+    clock_tree: branch clk                                2913 sinks  227.6 to  333.9 ps, mean  248.0
+    clock_tree: branch u_control.u_requests.u_clock_gate.u_icg  32 sinks  270.4 to  271.8 ps, mean  271.1
+
+The latest flops sat under the net that the regfile macros' clock pins had joined, 44 um away,
+and that wire slowed every leaf buffer on the net. The run was stopped before global routing,
+and the macro pins went back to buffers of their own, fed from that net.

@@ -39,7 +39,8 @@ check "four-state reset simulation" make --no-print-directory four-state
 check "four-state simulation fails on an unreset valid" make --no-print-directory four-state-bad
 
 # the sign-off command, every level, mode and corner
-check "signoff run" signoff run "${config}" -j "${jobs}" --out build/signoff/full
+# --record renews runs/signoff.csv, which the record check of later runs compares with
+check "signoff run" signoff run "${config}" -j "${jobs}" --record --out build/signoff/full
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
