@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image cts grt route final
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image cts grt route final
 
 # Each stage starts again from the database that the stage before saved.
 define run_synth
@@ -75,6 +75,10 @@ check-floorplan-bad:
 
 place-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(FLOW_REPORTS)/place_gp.png \
+	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl
+
+final-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/final.png IMAGE_WIRES=1 \
 	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl
 
 # Placement repair, the clock tree with timing repair after it, then routing.

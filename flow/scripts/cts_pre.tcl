@@ -28,3 +28,9 @@ puts "cts_pre: [llength $::gap_macro_clock_pins] macro clock pins taken off the 
 if {[llength $::gap_macro_clock_pins] == 0} {
   error "cts_pre: no macro clock pin found"
 }
+
+# Buffer the scan enable, which placement repair left alone while case analysis
+# held it, and which reaches all 10,148 scan flops.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design

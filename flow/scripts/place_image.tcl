@@ -1,4 +1,4 @@
-# Layout picture after global placement
+# Layout picture
 
 read_db $::env(IMAGE_DB)
 
@@ -10,7 +10,9 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  if {![info exists ::env(IMAGE_WIRES)]} {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
