@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that reached a stage. Slack is setup slack in ``func`` mode at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% OCV, 10% on the
-typical-only macros and 33 ps of uncertainty. Every figure rests on the macros' typical-only
-views, so each is an estimate. No run has reached the clock tree, routing or DRC yet, so hold,
-overflow and DRC count are not available.
+corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the typical-only macros
+and 33 ps of uncertainty; before the clock tree the clocks are ideal. Up to global routing the
+figures are the flow's own, on estimated parasitics, and the hold figure is the flow's worst
+hold slack over the slow and fast corners. Every figure rests on the macros' typical-only
+views, so each is an estimate. The RTL is frozen at ``5e4c822`` (``28d586c`` and later commits
+carry the same RTL).
 
 .. list-table::
    :header-rows: 1
@@ -67,4 +69,24 @@ overflow and DRC count are not available.
      - not run
      - 54,451 cells, 52.7% utilization
 
-Records: ``synth_heap_levels.rst`` (first two rows) and ``place_first.rst`` (the rest).
+   * - ``cts_first``
+     - ``28d586c``
+     - clock tree, stopped in hold repair
+     - +15.9
+     - 0.0
+     - -39.1 after 12,246 buffers
+     - not run
+     - not run
+     - +4.9% cell area in hold buffers
+   * - ``cts_stitch``
+     - ``4bfac29``
+     - clock tree, stopped before global routing
+     - +12.1
+     - 0.0
+     - -0.5 after 3,724 buffers
+     - not run
+     - not run
+     - clock skew 136.3 ps at SS
+
+Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
+rows) and ``cts_first.rst`` (the clock tree rows).

@@ -26,6 +26,12 @@ check() {
   fi
 }
 
+# the sign-off command, every level, mode and corner, beside the project's own checks
+# --record renews runs/signoff.csv, which the record check of later runs compares with
+mkdir -p build/signoff
+signoff run "${config}" -j "${jobs}" --record --out build/signoff/full >build/signoff/full.log 2>&1 &
+signoff_pid=$!
+
 # the project's own checks on the final layout
 check "floorplan, scan, straps and Vt mix" make --no-print-directory check-floorplan FLOORPLAN_ODB="${results}/6_final.odb"
 check "layout checks fail on bad inputs" make --no-print-directory layout-checks-bad
@@ -38,9 +44,14 @@ check "scan shift fails on a cut chain" make --no-print-directory scan-sim-bad S
 check "four-state reset simulation" make --no-print-directory four-state
 check "four-state simulation fails on an unreset valid" make --no-print-directory four-state-bad
 
-# the sign-off command, every level, mode and corner
-# --record renews runs/signoff.csv, which the record check of later runs compares with
-check "signoff run" signoff run "${config}" -j "${jobs}" --record --out build/signoff/full
+# wait for the sign-off command and show its verdict
+finish_signoff() {
+  wait "${signoff_pid}"
+  local status=$?
+  cat build/signoff/full.log
+  return "${status}"
+}
+check "signoff run" finish_signoff
 
 for name in "${failures[@]}"; do
   echo "failed: ${name}"

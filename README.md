@@ -50,15 +50,23 @@ can be a link to another disk.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants, coverage), the flow through global placement with its checks, the floorplan check and the early sign-off |
+| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants, coverage), the flow through global placement, the floorplan check and its bad input, the strap, Vt, utilization and GDS layer checks on bad inputs, the early sign-off, and the scan shift and four-state simulations with their bad inputs |
+| `make signoff` | The whole flow from the sources to GDS, the project's own checks on the final layout, then `signoff run` in full (both modes, every corner), which also writes `runs/signoff.csv` |
 | `make model-test` | Python reference model tests |
 | `make model` | Murphi models with rumur (outside CI, about 7 minutes) |
 | `make sim` | Every bench run on Verilator |
 | `make unit` | Unit tests of the heap, issuer and register ring |
 | `make platform` | Builds the seven-metal platform under `build/platform` |
-| `make synth`, `make floorplan`, `make place` | The flow, each stage from the saved database of the one before |
-| `make check-floorplan` | Holds the placed design and flow settings to the floorplan and scan targets |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | The flow, each stage from the saved database of the one before; `final` also streams the GDS |
+| `make check-floorplan` | Holds a database and the flow settings to the floorplan, scan, strap share, Vt mix and utilization targets (`FLOORPLAN_ODB=` names the database) |
+| `make check-clock-tree` | Clock insertion delay and skew over every register and macro clock pin, one corner a session |
+| `make check-gds` | No shape on M8, M9, V7, V8 or V9 in the final GDS |
+| `make scan-sim`, `make four-state` | Scan shift through every chain (`SCAN_ODB=` names the database) and the four-state reset simulation |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
+
+Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
+(a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, an M8 box,
+a late macro clock, M9 routing) and passes only when the check fails on it.
 
 ## Open items
 
