@@ -40,8 +40,9 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - high
      - Feed headers have first priority on the next read slot, D registers the decision and
        the output is granted in the output register's cycle.
-     - ``test=latency`` at all four slot phases (``FIGURE idle_latency_cycles``); placed timing
-       of the decision-to-output path
+     - ``test=latency`` at all four slot phases (``FIGURE idle_latency_cycles``); sign-off
+       setup in run ``signoff_first``, whose worst path (-10.3 ps at SS, listed as a miss)
+       runs from the feed FIFO's read pointer to the output register
    * - 4
      - A packet of several cells breaks the held list: only its first cells are known at W,
        and the next append cuts the packet.
@@ -102,7 +103,8 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - Ready inputs registered at the pin halve the output rate.
      - medium
      - Each ready input drives only a two-entry output buffer, with its port path in the SDC.
-     - placed and sign-off timing of ``out_tready``, ``snap_ready`` and ``rewind_ready``
+     - sign-off timing of ``out_tready``, ``snap_ready`` and ``rewind_ready`` in run
+       ``signoff_first``, met in both modes at every corner
    * - 13
      - The first floorplan did not fit: 84 um macros flush with both edges overlap, and the
        clock root fell inside a macro row.
@@ -172,4 +174,5 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - Hold at the fast corner on the 1,228 macro input pins needs buffers beside the pins.
      - medium
      - Halos beside the macro pin edges leave room for hold buffers.
-     - sign-off hold at the fast corner (not yet run)
+     - sign-off hold at FF in run ``signoff_first``: one macro input (``wd_in[67]`` of
+       interval macro 0) misses by 0.5 ps and is listed; 3,660 hold buffers in the block

@@ -87,6 +87,15 @@ carry the same RTL).
      - not run
      - not run
      - clock skew 136.3 ps at SS
+   * - ``signoff_first``
+     - ``1056baf``
+     - GDS and full sign-off (extracted, one corner a session)
+     - -10.3
+     - -28.5
+     - -3.1 at FF
+     - 0 at global routing
+     - 1 router marker; deck clean in 77 of 384 windows
+     - 59,596 cells, 54.8% utilization
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
-rows) and ``cts_first.rst`` (the clock tree rows).
+rows), ``cts_first.rst`` (the clock tree rows) and ``signoff_first.rst`` (the sign-off run).

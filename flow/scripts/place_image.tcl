@@ -10,7 +10,11 @@ gui::show {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  if {![info exists ::env(IMAGE_WIRES)]} {
+  if {[info exists ::env(IMAGE_WIRES)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  } else {
     gui::set_display_controls "Shape Types/Routing/*" visible false
   }
   gui::set_display_controls "Misc/Instances/Blockages" visible true
