@@ -74,9 +74,30 @@ run, and each check's bad input. The clock script on the routed, extracted tree:
 Sign-off
 --------
 
-::
+The first three lines below sum up the passing checks; the rest are the tool's own lines::
 
-SIGNOFF_LINES
+    PASS  lock, placement, size, grid, structure, design, crossings, equiv, parasitics, corners,
+          lvs, coverage, power, constrained, exceptions, sdc, macros, bench, gatesim, drc, mutants,
+          rtl (4,715 s), goals
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst place8717/A 0.3287 ns (at most 0.32), _53850_/A 0.3209 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed
+            fail setup/func/SS: -0.01027 ns (at least 0), u_feed.read_pointer[0]$_SDFFE_PN0P_/QN to u_merge.out_tdata[101]$_DFFE_PP_/D; 6 of 21437 endpoints miss, by 0.02845 ns in all
+            fail hold/func/FF: -0.003116 ns (at least 0), fill_tdata[102] to u_fill.pin_data[102]$_DFF_P_/D; 10 of 21432 endpoints miss, by 0.01233 ns in all
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 144.44 ps (at most 60), u_feed.g_entry[7].data[72]$_DFF_P_/CLK; 429 of 10152 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 5.0061 % (at most 2), 35 mV at u_heap.u_level_mem_0.u_ram (156.244, 133.584)
+            fail drop/VSS: 6.0494 % (at most 2), 42.3 mV at u_heap.u_level_mem_1.u_ram (174.604, 133.584)
+    FAIL  routing      6 of 7 items passed
+            fail rules/Metal_Spacing/M4: 1 in build/signoff/full/routing/violations.txt: inst:u_update.u_range_mem_0.u_ram and u_update.state_read[0] at 33.880 86.184 um
+    figures: power_mw=58.426 setup_slack_ns=-0.01027 hold_slack_ns=-0.003116 cell_area_um2=8482.2 wire_length_um=5.0869e+05
+    SIGNOFF FAIL gap_recovery (not signed off): 23 passed; failed: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole sign-off run took 63 minutes beside the own checks, most of it in ``rtl``. The list
+of open items was still empty in that checkout, so the verdict is FAIL. The ten failing items
+are now in ``signoff/pending``, each with its figure and cause. Power on the workload is
+58.4 mW at TT, with the macro power that the statement gives (an estimate).
 
 The IR drop figures model each bump as one feed point on one M7 strap. The clock slew misses
 all lie under the feed FIFO entry gates and the hold buffer's store gate, whose branches end
