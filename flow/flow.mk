@@ -88,22 +88,14 @@ RUN_GRT = $(ORFS) do-5_1_grt
 RUN_ROUTE = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 RUN_FINAL = $(ORFS) do-finish do-gds
 
-cts: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
-	$(RUN_CTS)
-$(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
+cts $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
 	$(RUN_CTS)
 
-grt: | $(FLOW_RESULTS)/4_cts.odb platform
-	$(RUN_GRT)
-$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb platform
+grt $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb platform
 	$(RUN_GRT)
 
-route: | $(FLOW_RESULTS)/5_1_grt.odb platform
-	$(RUN_ROUTE)
-$(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb platform
+route $(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb platform
 	$(RUN_ROUTE)
 
-final: | $(FLOW_RESULTS)/5_route.odb platform
-	$(RUN_FINAL)
-$(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb platform
+final $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb platform
 	$(RUN_FINAL)
