@@ -96,8 +96,14 @@ The first three lines below sum up the passing checks; the rest are the tool's o
 
 The whole sign-off run took 63 minutes beside the own checks, most of it in ``rtl``. The list
 of open items was still empty in that checkout, so the verdict is FAIL. The ten failing items
-are now in ``signoff/pending``, each with its figure and cause. Power on the workload is
-58.4 mW at TT, with the macro power that the statement gives (an estimate).
+are now in ``signoff/pending``, each with its figure and cause. ``signoff run`` was then run
+again on the same synthesized netlist, database and GDS with that list in place (6 cores,
+``--record``), and every figure came out the same::
+
+    SIGNOFF OPEN gap_recovery (not signed off): 23 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Power on the workload is 58.4 mW at TT, with the macro power that the statement gives (an
+estimate).
 
 The IR drop figures model each bump as one feed point on one M7 strap. The clock slew misses
 all lie under the feed FIFO entry gates and the hold buffer's store gate, whose branches end
