@@ -436,6 +436,90 @@ module control_tests;
       gap_recovery_tb.check_counters(.escalations(0));
       gap_recovery_tb.check_conservation();
     end
+    first_core_cycle();
+  endtask
+
+  // Quiet core reset with an access on every core port in the first cycle that it allows. The
+  // feed beat waits from the first cycle after rst_n rises; the fill beat and the three ready
+  // inputs arrive exactly in the first cycle after the initialisation, measured in the rounds above.
+  task automatic first_core_cycle();
+    packet_t packet;
+    int init_length;
+    longint ready_cycle;
+    int first_request;
+    int index;
+    int offered;
+
+    note("core reset 3: accesses in the first cycle after the reset");
+    gap_recovery_tb.settle(30_000, "traffic before the quiet core reset");
+    init_length = gap_recovery_tb.init_cycles;
+    gap_recovery_tb.sink.hold_low = 1;
+    gap_recovery_tb.rewinder.hold_low = 1;
+    gap_recovery_tb.snapshot.hold_low = 1;
+    cycles(4);
+
+    // Reset, with the feed beat put up in the cycle before rst_n rises
+    @(negedge gap_recovery_tb.clk);
+    gap_recovery_tb.rst_n = 0;
+    cycles(20);
+    core_reset();
+    gap_recovery_tb.rewinder.flush();
+    @(negedge gap_recovery_tb.clk);
+    gap_recovery_tb.feed.push(make_packet(8'hff, 32'hdead_3000, 4));
+    @(negedge gap_recovery_tb.clk);
+    gap_recovery_tb.rst_n = 1;
+    @(posedge gap_recovery_tb.clk);
+    ready_cycle = cycle + init_length - 1;
+    note($sformatf("core reset 3: rst_n high at cycle %0d, first ready cycle expected at %0d", cycle, ready_cycle));
+
+    // Fill beat valid from the first ready cycle, not before
+    packet = make_packet(8'hfe, 32'hdead_b000, 4);
+    packet.not_before = ready_cycle - 1;
+    gap_recovery_tb.rewinder.fill.push(packet);
+
+    // Ready inputs high from the first ready cycle
+    while (cycle < ready_cycle - 2)
+      @(posedge gap_recovery_tb.clk);
+    @(negedge gap_recovery_tb.clk);
+    gap_recovery_tb.sink.hold_low = 0;
+    gap_recovery_tb.rewinder.hold_low = 0;
+    gap_recovery_tb.snapshot.hold_low = 0;
+
+    // Nothing is offered while every channel is unsynchronized and the heap is empty
+    offered = 0;
+    while (cycle < ready_cycle + 32) begin
+      @(posedge gap_recovery_tb.clk);
+      if (gap_recovery_tb.out_tvalid || gap_recovery_tb.rewind_valid || gap_recovery_tb.snap_valid)
+        offered++;
+    end
+    if (offered != 0)
+      fail($sformatf("%0d cycles with a valid output in the 32 cycles after the initialisation", offered));
+
+    // Both waiting beats are taken in the first ready cycle and dropped as partial packets
+    note($sformatf("core reset 3: feed beat taken at %0d, fill beat at %0d", gap_recovery_tb.feed.first_after_reset,
+                   gap_recovery_tb.rewinder.fill.first_after_reset));
+    if (gap_recovery_tb.feed.first_after_reset != ready_cycle)
+      fail($sformatf("feed beat waiting since the reset taken at cycle %0d, expected the first ready cycle %0d",
+                     gap_recovery_tb.feed.first_after_reset, ready_cycle));
+    if (gap_recovery_tb.rewinder.fill.first_after_reset != ready_cycle)
+      fail($sformatf("fill beat offered in the first ready cycle taken at cycle %0d, expected %0d",
+                     gap_recovery_tb.rewinder.fill.first_after_reset, ready_cycle));
+    gap_recovery_tb.wait_core_ready();
+    gap_recovery_tb.expect_register(REG_RESET_BEATS, 8, "RESET_BEATS after the quiet core reset");
+
+    // First packet, request and snapshot message after the reset
+    first_request = requests.size();
+    gap_recovery_tb.send(126, 500);
+    gap_recovery_tb.lose(126, 501);
+    gap_recovery_tb.send(126, 502);
+    gap_recovery_tb.send(127, 0);
+    expect_escalation(127, REASON_FAR_AHEAD, 0, 16'd1);
+    gap_recovery_tb.send(127, 40_000);
+    gap_recovery_tb.wait_request(126, first_request, index, 20_000);
+    gap_recovery_tb.expect_request(index, 126, KIND_NEW_GAP, 501, 1);
+    gap_recovery_tb.wait_escalated(127, 20_000);
+    gap_recovery_tb.settle(20_000, "traffic after the quiet core reset");
+    gap_recovery_tb.check_counters(.duplicates(0), .range_drops(0), .escalated_drops(1), .escalations(1));
   endtask
 
   // Ring reset in mid-access, and with a re-arm held in the core by out_tready low
@@ -448,6 +532,7 @@ module control_tests;
     gap_recovery_tb.write_register(REG_COALESCE_GAP, 32'h5a);
     escalation_grace = 1_000_000;
     gap_recovery_tb.rewinder.set_mode(ANSWER_ALL);
+    first_ring_cycle();
     fork
       background(600, 24);
     join_none
@@ -526,6 +611,52 @@ module control_tests;
     join
     gap_recovery_tb.settle(20_000, "traffic after the ring resets");
     gap_recovery_tb.check_counters(.escalations(1));
+  endtask
+
+  // A read frame whose header is on the ring in the first ring cycle after ring_rst_n rises is
+  // served like any other, and the frames behind it keep their framing
+  task automatic first_ring_cycle();
+    int status;
+    bit [31:0] data;
+    bit [31:0] words[$];
+    bit [31:0] expected;
+
+    note("ring reset: read frame in the first ring cycle after the reset");
+    gap_recovery_tb.ring.acquire();
+    @(negedge gap_recovery_tb.ring_clk);
+    gap_recovery_tb.ring_rst_n = 0;
+    ring_cycles(4);
+
+    // Watch raw words, because a frame split by the reset would confuse the monitor
+    @(negedge gap_recovery_tb.ring_clk);
+    gap_recovery_tb.ring.resync();
+    gap_recovery_tb.ring.strict = 0;
+    gap_recovery_tb.ring_rst_n = 1;
+    gap_recovery_tb.ring.send_frame(gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP), 32'h0000_c0de);
+    ring_cycles(10);
+    words = gap_recovery_tb.ring.loose_words;
+    gap_recovery_tb.ring.resync();
+    gap_recovery_tb.ring.strict = 1;
+    gap_recovery_tb.ring.release_lock();
+
+    // Check the header and data word that came back
+    expected = gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP, 4'd0, 1, 3'(STATUS_PENDING));
+    foreach (words[i])
+      note($sformatf("ring reset: word %0d after the reset %08h", i, words[i]));
+    if (words.size() != 2 || words[0] != expected || words[1] != 32'h0000_c0de) begin
+      fail($sformatf("read frame in the first ring cycle after the reset came back as %0d words (%08h %08h), expected %08h 0000c0de",
+                     words.size(), words.size() > 0 ? words[0] : 32'h0, words.size() > 1 ? words[1] : 32'h0, expected));
+
+      // Reset again so that the rest of the run starts from a framed ring
+      pulse_ring_reset();
+      return;
+    end
+
+    complete_access(status, data);
+    if (status != STATUS_OK || data != 32'h5a)
+      fail($sformatf("read started in the first ring cycle after the reset: %s, data %08h, expected OK 0x5a",
+                     gap_recovery_tb.ring.status_name(status), data));
+    expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe behind the first frame after the reset");
   endtask
 
   // Ring reset for a few ring cycles, with frames sent into it
