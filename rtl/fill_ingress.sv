@@ -248,7 +248,22 @@ module fill_ingress (
   assign pop = head_valid && decided && (go_direct ? merge_ready : (go_hold ? write_ready : 1'b1));
   assign header_pop = pop && !streaming;
 
-  assign beat_data = entry_data[read_pointer];
+  // Read each 32-bit lane of the beat through its own copy of the read pointer. One
+  // pointer drove about 75 loads across the block and missed setup to the output register.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *) logic [2:0] lane_pointer;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_pointer <= 3'd0;
+      end else if (pop) begin
+        lane_pointer <= lane_pointer + 3'd1;
+      end
+    end
+
+    assign beat_data[32*lane +: 32] = entry_data[lane_pointer][32*lane +: 32];
+  end
+
   assign beat_bytes = entry_bytes[read_pointer];
   assign beat_last = head_last;
 

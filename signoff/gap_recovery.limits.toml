@@ -85,3 +85,8 @@ min = 115.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 237.6 x 150.12 um die around a 1.6:1 core at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35700
