@@ -300,6 +300,12 @@ data word of every other frame is passed on unchanged. A fetch always returns th
 last access, also while the core is not ready, and a repeated fetch returns the same. After
 ``ring_rst_n`` rises, the first valid word that the node sees is taken as a header.
 
+The node's reset synchronizer releases it on the second rising edge of ``ring_clk`` after
+``ring_rst_n`` rises. A frame whose header is sampled on the first edge is dropped whole, so
+that neither word is served or passed on, and the next valid word is again a header. A frame
+whose header is sampled on the second edge or later is served. Every node on the ring leaves
+reset on the same edge, so a word from the node before can first arrive after it.
+
 Registers
 ---------
 

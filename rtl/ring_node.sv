@@ -42,6 +42,7 @@ module ring_node (
   // Frame decode
   logic        data_word;
   logic        header;
+  logic        header_dropped;
   logic [3:0]  hop;
   logic [1:0]  op;
   logic        served;
@@ -65,12 +66,11 @@ module ring_node (
   logic [31:0] result_data;
 
   // Register the ring input at the pins
+  // The pin register and the word framing run through the reset, so that a frame whose
+  // header arrives before the synchronized reset is released is dropped whole instead of
+  // its data word being taken as the next header.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      in_valid_q <= 1'b0;
-    end else begin
-      in_valid_q <= ring_in_valid;
-    end
+    in_valid_q <= ring_in_valid;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -79,14 +79,15 @@ module ring_node (
 
   // Split the stream into header and data words
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      data_word <= 1'b0;
-    end else begin
-      data_word <= in_valid_q & ~data_word;
-    end
+    data_word <= in_valid_q & ~data_word;
   end
 
   assign header = in_valid_q & ~data_word;
+
+  // Mark a frame whose header was dropped in reset
+  always_ff @(posedge ring_clk) begin
+    header_dropped <= header & ~ring_rst_n;
+  end
   assign hop = in_data_q[31:28];
   assign op = in_data_q[27:26];
   assign served = in_data_q[25];
@@ -146,7 +147,7 @@ module ring_node (
     if (!ring_rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= in_valid_q;
+      out_valid_q <= in_valid_q & ~(data_word & header_dropped);
     end
   end
 
