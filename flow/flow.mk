@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image cts grt route final
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image cts grt route eco final
 
 # Each stage starts again from the database that the stage before saved.
 define run_synth
@@ -86,7 +86,8 @@ final-image:
 RUN_CTS = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 RUN_GRT = $(ORFS) do-5_1_grt
 RUN_ROUTE = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-RUN_FINAL = $(ORFS) do-finish do-gds
+RUN_ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+RUN_FINAL = $(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 cts $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb platform
 	$(RUN_CTS)
@@ -97,5 +98,9 @@ grt $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb platform
 route $(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb platform
 	$(RUN_ROUTE)
 
-final $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/5_route.odb platform
+# The timing ECO on the routed database writes the database that the final stage reads.
+eco $(FLOW_RESULTS)/6_1_fill.odb: | $(FLOW_RESULTS)/5_route.odb platform
+	$(RUN_ECO)
+
+final $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/6_1_fill.odb platform
 	$(RUN_FINAL)

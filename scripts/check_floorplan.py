@@ -157,8 +157,10 @@ def check_macros(block, macros, settings, dbu):
         if role in box:
             report(box[role].yMin() == core.yMin(), f"{role} is flush with the south edge")
     if {"state", "range_0"} <= box.keys():
-        report(box["state"].yMin() == box["range_0"].yMax() and box["state"].xMin() == box["range_0"].xMin(),
-               "state stands on range_0")
+        gap = um(box["state"].yMin() - box["range_0"].yMax())
+        halo = float(setting(settings, "MACRO_ROWS_HALO_Y") or 0)
+        report(2 * halo - TOLERANCE_UM <= gap <= 2 * halo + 0.1 and box["state"].xMin() == box["range_0"].xMin(),
+               f"state stands on range_0, {gap:.2f} um above it (both halos, {2 * halo:.1f} um)")
     for role in ("level_0", "level_1"):
         if role in box:
             report(um(core.yMax() - box[role].yMax()) < 0.05, f"{role} is flush with the north edge")

@@ -115,6 +115,101 @@ set ::clock_tree_built 1
 read_sdc $::env(GAP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Split each leaf net whose slowest clock pin edge is over the limit between its buffer and a
+# copy of it fed from the same net, each taking the sinks on its side. The tree builder sizes
+# leaves to Liberty's slew limit, far above the 60 ps clock pin limit at TT, and a copy at the
+# same depth keeps the insertion delay where a buffer below the leaf would add to it.
+set leaf_slew_limit $::env(GAP_LEAF_SLEW_PS)
+
+proc gap_worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+      set slew [get_property $pin $property]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc gap_split_leaf {buffer index} {
+  set block [ord::get_db_block]
+  set net [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set copy [odb::dbInst_create $block [$buffer getMaster] "gap_leaf_split_$index"]
+  set copyNet [odb::dbNet_create $block "gap_leaf_clk_$index"]
+  $copyNet setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copyNet
+  set sumX 0
+  set sumY 0
+  foreach sink [lrange $sorted $half end] {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copyNet
+    set sumX [expr {$sumX + $x}]
+    set sumY [expr {$sumY + $y}]
+  }
+  set count [expr {[llength $sorted] - $half}]
+  $copy setLocation [expr {round($sumX / $count)}] [expr {round($sumY / $count)}]
+  $copy setPlacementStatus PLACED
+  return [expr {[llength $sorted]}]
+}
+
+set split 0
+for {set round 0} {$round < 4} {incr round} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![gap_is_buffer [[$driver getInst] getMaster]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] < 4} {
+      continue
+    }
+    set slew [gap_worst_sink_slew $net]
+    if {$slew > $leaf_slew_limit} {
+      lappend over [list [$driver getInst] $slew]
+    }
+  }
+  puts "cts_post: round $round, [llength $over] leaf nets with a clock pin edge over $leaf_slew_limit ps"
+  if {[llength $over] == 0} {
+    break
+  }
+  foreach entry $over {
+    lassign $entry buffer slew
+    set sinks [gap_split_leaf $buffer $split]
+    puts [format "cts_post: split %s (%d sinks, %.1f ps)" [$buffer getName] $sinks $slew]
+    incr split
+  }
+  estimate_parasitics -placement
+}
+puts "cts_post: $split leaf nets split"
+
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

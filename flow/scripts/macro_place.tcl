@@ -62,9 +62,11 @@ set level_1 [find_macro fakeregfile_64x64 {u_level_mem_1[./]u_ram$}]
 set wide [macro_width $range_0]
 
 # update cluster: the interval macros face each other across the update channel, and the state macro stands on the west one
+# Leave both halos between the stacked macros, because a wire on a pin at the state macro's
+# lower edge is otherwise too close to the obstruction of the macro below.
 set x [expr {$core_left + 15.0}]
 place_macro_at $range_0 $x $core_bottom MY
-place_macro_at $state $x [expr {$core_bottom + [macro_height $range_0]}] MY
+place_macro_at $state $x [expr {$core_bottom + [macro_height $range_0] + 2 * $halo}] MY
 place_macro_at $range_1 [expr {$x + $wide + 25.0}] $core_bottom R0
 
 # hold cluster: two facing pairs around the drain channels, back to back, then the link macro facing east
