@@ -96,6 +96,15 @@ carry the same RTL).
      - 0 at global routing
      - 1 router marker; deck clean in 77 of 384 windows
      - 59,596 cells, 54.8% utilization
+   * - ``shift_gate``
+     - ``4bfac29``
+     - global placement, placement gate in both modes
+     - +18.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 0 of 8,704 ``shift`` endpoints left untimed (``shift_gate.rst``)
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows) and ``signoff_first.rst`` (the sign-off run).

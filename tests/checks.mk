@@ -92,3 +92,19 @@ check-clock-tree-bad:
 	@if [ "$$(cat build/clock_tree/bad.status)" = 0 ]; then echo "check-clock-tree-bad: the late macro passed"; exit 1; fi
 	@grep -q 'FAIL clk skew' build/clock_tree/bad.log || { echo "check-clock-tree-bad: failed, but not on skew"; exit 1; }
 	@echo "check-clock-tree-bad: the late macro was caught"
+
+# placement gate on a shift SDC without the ring clock
+.PHONY: check-place-bad
+
+# The unclocked ring registers must fail the gate on their own pins.
+check-place-bad:
+	@mkdir -p build/place_fault
+	sed -f $(CHECKS_DIR)cases/shift_ring_clock_removed.sed $(CHECKS_ROOT)/constraints/shift.sdc \
+	  >build/place_fault/shift_ring_clock_removed.sdc
+	@{ CHECK_SDC=$(abspath build/place_fault/shift_ring_clock_removed.sdc) $(ORFS) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_bad; \
+	    echo $$? >build/place_fault/status; } 2>&1 | tee build/place_fault/log
+	@if [ "$$(cat build/place_fault/status)" = 0 ]; then echo "check-place-bad: the unclocked ring passed"; exit 1; fi
+	@grep -Eq 'unconstrained endpoints in .* mode, [1-9][0-9]* on instance pins' build/place_fault/log \
+	  || { echo "check-place-bad: failed, but on no register pin"; exit 1; }
+	@echo "check-place-bad: the unclocked ring was caught"

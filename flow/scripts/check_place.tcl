@@ -11,8 +11,51 @@ proc fail {text} {
   puts "check_place: FAIL $text"
 }
 
+# Drop the condition of the clock gates' falling CLK to GCLK arc before reading
+# the libraries. OpenSTA turns off the unconditional CLK to GCLK arc, rise and
+# fall, whenever that condition (ENA + !ENA * SE) holds, and the test enable held
+# at 1 in shift mode makes it hold, so no rising edge would reach the registers
+# behind a gate. The falling arc then stays beside the unconditional one.
+proc mend_clock_gates {path folder} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set kept {}
+  set group ""
+  set dropped 0
+  foreach line $lines {
+    regexp {^\s*(\w+)\s*\(.*\)\s*\{} $line -> group
+    if {$group eq "timing" && [regexp {^\s*(when|sdf_cond)\s*:\s*"\(ENA\) [+|] \(.ENA [*&] SE\)"} $line]} {
+      incr dropped
+      continue
+    }
+    lappend kept $line
+  }
+  set mended [file join $folder [file tail $path]]
+  set channel [open $mended w]
+  puts -nonewline $channel [join $kept "\n"]
+  close $channel
+  if {$dropped == 0} {
+    fail "[file tail $path] has no clock gate condition to drop"
+  }
+  puts "check_place: $dropped clock gate conditions dropped from [file tail $path]"
+  return $mended
+}
+
+# read the libraries
+set mended_folder $::env(OBJECTS_DIR)/check_$mode
+file mkdir $mended_folder
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach path $::env([string toupper $corner]_LIB_FILES) {
+    if {[string match *_SEQ_* [file tail $path]]} {
+      set path [mend_clock_gates $path $mended_folder]
+    }
+    read_liberty -corner $corner $path
+  }
+}
+
 # load the placed design
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -36,38 +79,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename ::unmatched::$command $command
 }
 
-# The cell that drives a net, through buffers and inverters.
-proc source_cell {net} {
-  for {set depth 0} {$depth < 16 && $net ne ""} {incr depth} {
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver eq ""} {
-      return ""
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUF|HB|INV|CKINV)} [get_property $cell ref_name]]} {
-      return $cell
-    }
-    set net [get_nets -quiet -of_objects [get_pins "[get_full_name $cell]/A"]]
-  }
-  return ""
-}
-
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1,
-# so in shift mode the paths to and from the registers behind a gate show as
-# unconstrained although sign-off times them. Count those apart.
-proc behind_clock_gate {register} {
-  if {$register eq "" || [get_pins -quiet "[get_full_name $register]/CLK"] eq ""} {
-    return 0
-  }
-  set gate [source_cell [get_nets -quiet -of_objects [get_pins "[get_full_name $register]/CLK"]]]
-  return [expr {$gate ne "" && [string match ICG* [get_property $gate ref_name]]}]
-}
-
 # constraints complete
 set report $::env(REPORTS_DIR)/3_check_${mode}_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -no_output_delay > $report
 set warning ""
-set gated 0
+set unconstrained 0
+set on_pins 0
 foreach line [split [read [set channel [open $report]]] "\n"] {
   if {[regexp {^Warning: (.*)} $line -> warning]} {
     if {![string match "*unconstrained endpoints*" $warning]} {
@@ -75,35 +92,22 @@ foreach line [split [read [set channel [open $report]]] "\n"] {
     }
   } elseif {[string match "*unconstrained endpoints*" $warning] && [string trim $line] ne ""} {
     set name [string trim $line]
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set capture [get_cells -of_objects $pin]
-      set launches [list [source_cell [get_nets -quiet -of_objects $pin]]]
-    } else {
-      set pin [get_ports $name]
-      set capture ""
-      set launches [list [source_cell [get_nets -quiet $name]]]
+    incr unconstrained
+    if {[string first / $name] >= 0} {
+      incr on_pins
     }
-
-    # past logic, trace every register that launches into the endpoint
-    if {$mode eq "shift" && ![behind_clock_gate $capture] && ![behind_clock_gate [lindex $launches 0]]} {
-      set launches [get_fanin -to $pin -startpoints_only -only_cells -flat]
-    }
-    set gated_launch [expr {[llength $launches] > 0}]
-    foreach launch $launches {
-      set gated_launch [expr {$gated_launch && [behind_clock_gate $launch]}]
-    }
-    if {$mode eq "shift" && ([behind_clock_gate $capture] || $gated_launch)} {
-      incr gated
-    } else {
+    if {$unconstrained <= 20} {
       fail "unconstrained endpoint $name"
+    } else {
+      incr failures
     }
   }
 }
 close $channel
-if {$gated} {
-  puts "check_place: $gated endpoints behind clock gates are left to sign-off in $mode mode"
+if {$unconstrained > 20} {
+  puts "check_place: FAIL [expr {$unconstrained - 20}] more unconstrained endpoints, listed in $report"
 }
+puts "check_place: $unconstrained unconstrained endpoints in $mode mode, $on_pins on instance pins"
 
 # An input without an input delay must be a clock or bounded by set_max_delay.
 check_setup -verbose -no_input_delay > $report.inputs
