@@ -130,7 +130,7 @@ proc gap_worst_sink_slew {net} {
     }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {[llength $pin] == 0} {
-      continue
+      error "cts_post: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     foreach property {slew_max_rise slew_max_fall} {
       set slew [get_property $pin $property]
