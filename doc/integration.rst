@@ -1,0 +1,604 @@
+Gap-recovery block integration
+==============================
+
+``gap_recovery`` is placed once for each 100G port, between the A/B arbiter and the message
+decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, clocked at 900 MHz
+(1,111 ps), with ten SRAM macros and about 55,000 standard cells. The ports, formats and
+registers are given in *Gap-recovery block interface*, and the behaviour behind them in
+*Gap-recovery block plan*.
+
+Every figure below comes from run ``signoff_first`` (*First sign-off run*, and the table in
+*Runs*), unless another run is named beside it. That run laid out the frozen RTL of commit
+``5e4c822``, and left ten items open, so the block is not signed off. Since then the RTL has
+changed in the ingress read pointers (``675cde8``) and the ring node (``8e1ae74``), and the
+figures will be replaced by those of the next layout run. Figures that
+rest on the macros' typical-only Liberty views are marked as estimates.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze and does not change with later layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Value
+     - Source
+   * - Die
+     - 237.589 x 150.113 um (35,665 um\ :sup:`2`)
+     - ``signoff_first`` database
+   * - Core
+     - 233.226 x 145.530 um, 2.16 um inside the die on every side
+     - ``signoff_first`` database
+   * - Aspect ratio
+     - 1.60:1, wider than tall
+     -
+   * - Utilization
+     - 54.8% after routing, without fill and taps
+     - ``signoff_first``
+   * - Macros
+     - ten, inside the core
+     - ``signoff_first`` database
+   * - Metal
+     - M1 to M7, nothing on M8, M9, V7, V8 or V9
+     - ``signoff_first``, ``make check-gds``
+
+The block is a rectangle. Signals are routed on M2 to M7 and the power grid
+uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
+block.
+
+Pins
+----
+
+Pin regions are set by ``flow/scripts/io_pins.tcl``, which finds the macros along the south
+edge and places the test pins in the gap between the update and hold clusters. The placer then
+chooses the exact positions inside each region, so positions can move between layout runs while
+the regions and layers stay. Pins on the west and east edges are on M4, and pins on the north
+and south edges are on M5. Every signal pin is 0.024 x 0.084 um, with its long side
+perpendicular to the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 24 24
+
+   * - Edge
+     - Ports
+     - Layer
+     - Region (um along the edge)
+     - Placed in ``signoff_first`` (um)
+   * - west
+     - ``feed_*`` (147 pins)
+     - M4
+     - y 88.160 to 148.113
+     - y 88.24 to 148.04
+   * - east
+     - ``out_*`` (147 pins)
+     - M4
+     - y 88.160 to 148.113
+     - y 88.24 to 102.25
+   * - north
+     - ``clk``, ``rst_n``
+     - M5
+     - x 116.794 to 120.794
+     - ``rst_n`` at x 116.84, ``clk`` at x 120.78
+   * - north
+     - ``fill_*`` (147 pins)
+     - M5
+     - x 15.000 to 114.794
+     - x 78.73 to 114.73
+   * - north
+     - ``rewind_*``, ``snap_*`` (100 pins)
+     - M5
+     - x 122.794 to 227.589
+     - x 122.80 to 132.30
+   * - south
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` (18 pins)
+     - M5
+     - x 77.580 to 84.184
+     - x 77.58 to 84.11
+   * - south
+     - ``ring_*``, ``scan_ring_in``, ``scan_ring_out`` (70 pins)
+     - M5
+     - x 201.412 to 235.589
+     - x 201.42 to 208.04
+
+The supply pins are the M7 straps of the core grid: 43 ``VDD`` and 44 ``VSS`` straps, each
+0.544 um wide and running the full height of the core at a pitch of 5.4 um.
+
+Clocks
+------
+
+``clk`` enters at the middle of the north edge and drives one tree, which also clocks the
+macros at the depth of the flops around them. ``ring_clk`` enters in the east part of the south edge and
+drives a small tree of its own. The trees are built from SLVT buffers. The insertion delay is
+measured by ``make check-clock-tree`` on the routed and extracted database, one corner a session,
+from an ideal edge at the clock pin to every register and macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 14 14 14 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 10,001
+     - 128.2
+     - 178.8
+     - 203.9
+     - 75.8
+   * - ``clk``
+     - TT
+     - 10,001
+     - 98.1
+     - 137.7
+     - 157.1
+     - 59.0
+   * - ``clk``
+     - FF
+     - 10,001
+     - 81.4
+     - 114.7
+     - 130.9
+     - 49.5
+   * - ``ring_clk``
+     - SS
+     - 163
+     - 62.7
+     - 64.0
+     - 65.1
+     - 2.3
+   * - ``ring_clk``
+     - TT
+     - 163
+     - 48.6
+     - 49.5
+     - 50.3
+     - 1.7
+   * - ``ring_clk``
+     - FF
+     - 163
+     - 40.8
+     - 41.5
+     - 42.1
+     - 1.4
+
+All figures are from ``signoff_first``. The specification allows at most 350 ps of insertion
+delay and 80 ps of skew on ``clk`` at every corner.
+
+The port budgets below count from the mean clock arrival at the registers next to the ports,
+not from the clock pin. Sign-off measures that arrival with the SDC's driving cell
+(``BUFx4_ASAP7_75t_L``) on the clock pin, over the 791 port registers of ``clk`` and the 68 of
+``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 26 26 24
+
+   * - Clock
+     - Corner
+     - Mean arrival at port registers (ps)
+     - Largest distance from the mean (ps)
+     - Allowed (ps)
+   * - ``clk``
+     - SS
+     - 257.9
+     - 23.6
+     - 55.6
+   * - ``clk``
+     - TT
+     - 198.6
+     - 17.4
+     - 55.6
+   * - ``clk``
+     - FF
+     - 166.0
+     - 14.1
+     - 55.6
+   * - ``ring_clk``
+     - SS
+     - 88.4
+     - 5.4
+     - 500
+   * - ``ring_clk``
+     - TT
+     - 69.1
+     - 5.4
+     - 500
+   * - ``ring_clk``
+     - FF
+     - 58.5
+     - 5.5
+     - 500
+
+All figures are from ``signoff_first``. To keep the port budgets, the registers of the A/B
+arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
+same time as the block's port registers do, which is the mean arrival in this table after the
+edge at the block's ``clk`` pin.
+
+Port budgets
+------------
+
+Every data and valid input is registered at the pin, and every output leaves a register. A
+budget is the time that the logic and wires outside the block may take, counted from the clock
+edge at the mean arrival above, so the block keeps the rest of the period less 33 ps of setup
+uncertainty. The minimum external delay is 0 ps for every port (hold is checked with 10 ps of
+uncertainty). Each input is driven by a ``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 12 20 20
+
+   * - Edge
+     - Ports
+     - Clock
+     - ``func`` (ps)
+     - ``shift`` (ps)
+   * - west
+     - ``feed_tdata``, ``feed_tkeep``, ``feed_tlast``, ``feed_tvalid`` (in), ``feed_tready`` (out)
+     - ``clk``
+     - 500
+     - 5,000
+   * - east
+     - ``out_tdata``, ``out_tkeep``, ``out_tlast``, ``out_tvalid`` (out), ``out_tready`` (in)
+     - ``clk``
+     - 445
+     - 5,000
+   * - north
+     - ``fill_tdata``, ``fill_tkeep``, ``fill_tlast``, ``fill_tvalid`` (in), ``fill_tready``
+       (out)
+     - ``clk``
+     - 555
+     - 5,000
+   * - north
+     - ``snap_data``, ``snap_valid`` (out), ``snap_ready`` (in)
+     - ``clk``
+     - 555
+     - 5,000
+   * - north
+     - ``rewind_data``, ``rewind_valid`` (out), ``rewind_ready`` (in)
+     - ``clk``
+     - 610
+     - 5,000
+   * - south
+     - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+     - ``clk``
+     - 555
+     - 5,000
+   * - south
+     - ``ring_in_data``, ``ring_in_valid`` (in), ``ring_out_data``, ``ring_out_valid`` (out)
+     - ``ring_clk``
+     - 4,000
+     - 5,000
+   * - south
+     - ``scan_ring_in`` (in), ``scan_ring_out`` (out)
+     - ``ring_clk``
+     - 555
+     - 5,000
+   * - north, south
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     - 1,111 from the pin to every flop
+     - 1,111
+
+The ``func`` budgets are those of the statement of work. In ``shift`` both clocks run at
+10 ns and every port has half the period. Note that the ready inputs (``out_tready``,
+``snap_ready``, ``rewind_ready``) drive only the two-entry output buffer of their interface, so
+they load the pin with a few gates only.
+
+The resets are asynchronous and carry no clock budget. The SDC bounds each one to one core
+period from the pin and drops hold on them, because no clock launches them.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are active low. Each is asserted at once and released through its
+own two-flop ``reset_sync`` on its own clock, so you can drive them from any domain. Datapath
+registers have no reset. The two resets are independent, and each can be asserted alone in
+mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect when it is asserted alone
+   * - ``rst_n``
+     - The core stops. While it is low, and for 256 cycles of initialisation after it rises,
+       ``feed_tready``, ``fill_tready``, ``out_tvalid``, ``rewind_valid`` and ``snap_valid``
+       are held low. The state macro is then written for every channel and the heap macros are
+       cleared. After the initialisation each ingress drops beats up to and including the
+       first ``tlast`` that it sees and counts them in ``RESET_BEATS``. Every channel restarts
+       unsynchronized, and the counters are cleared. The ring keeps running and answers
+       NOT_READY, and an access in flight is abandoned and fetched as ABORTED.
+   * - ``ring_rst_n``
+     - The ring node stops. While it is low the node drives ``ring_out_valid`` low and drops
+       frames. The core keeps running and every core port behaves as before. An access that
+       the core has taken is finished without an acknowledge, and the node returns IDLE at the
+       next fetch. The node leaves reset on the second rising edge of ``ring_clk`` after
+       ``ring_rst_n`` rises, and a frame whose header is sampled on the first edge is dropped
+       whole.
+
+The ring assumes that every node on it leaves reset on the same edge, so you should release
+``ring_rst_n`` to all the nodes of one ring together. The full rules, and what each port does in
+the first cycle after each reset, are in *Gap-recovery block interface*, sections "Register
+ring" and "Reset". In test mode (``scan_mode`` high) both reset
+pins reach the flops directly, without their synchronizers.
+
+Ring clock and its crossing
+---------------------------
+
+``ring_clk`` runs at 100 MHz and is asynchronous to ``clk``. The ring node, its ports and the
+ring half of ``ring_bridge`` run on it. Commands cross to the core through a four-phase
+handshake. The request, the acknowledge and the core-ready flag each pass a two-flop
+synchronizer, and the command and its result are held stable while the handshake that
+qualifies them is in flight. Sign-off found 122 crossing paths in ``func`` (3 through the
+synchronizers, 115 of qualified data and 4 of the core reset), each of them covered by one of
+these schemes (run ``signoff_first``).
+
+Each direction of the crossing is bounded to one core period (1,111 ps, without clock latency)
+so that the data settles before its request is seen, and hold is left to the handshake. Keep
+the same bound on these paths in the chip's constraints. The ring ports
+themselves are timed only against ``ring_clk``, with 4 ns budgets, so the previous and next
+ring nodes must run on the same ``ring_clk``.
+
+Test mode and scan chains
+-------------------------
+
+Every flop but the four reset-synchronizer flops is a scan flop, 10,148 in all. The chains are
+stitched after global placement by ``flow/scripts/scan_stitch.tcl``, in strips of equal count
+from west to east, so their lengths and their ending flops can change with each layout run. The
+flow swaps the flops for scan flops after synthesis, so the synthesized netlist has no chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 20 20
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` polarity
+     - Shift test
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - ``clk``
+     - 1,248
+     - as shifted in
+     - passed
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - ``clk``
+     - 1,248
+     - as shifted in
+     - passed
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - ``clk``
+     - 1,249
+     - inverted
+     - passed
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - ``clk``
+     - 1,248
+     - as shifted in
+     - passed
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - ``clk``
+     - 1,248
+     - as shifted in
+     - passed
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - ``clk``
+     - 1,249
+     - inverted
+     - passed
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - ``clk``
+     - 1,248
+     - as shifted in
+     - passed
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - ``clk``
+     - 1,249
+     - inverted
+     - passed
+   * - ``scan_ring_in`` to ``scan_ring_out``
+     - ``ring_clk``
+     - 161
+     - inverted
+     - passed
+
+All figures are from ``signoff_first``. The shift test is ``scripts/scan_shift_sim.py`` (``make
+scan-sim``), which writes the netlist of a database, shifts a pattern through every chain and
+compares what comes out. Your test pattern generator should read the chain order and polarity
+from the netlist of the layout that you place, not from this table.
+
+The test pins work as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Function
+   * - ``scan_mode``
+     - Test mode. High passes ``rst_n`` and ``ring_rst_n`` straight to the flops. Tie it low in
+       functional use.
+   * - ``scan_en``
+     - Shift enable. High selects the scan input of every flop and holds every clock gate
+       open through its test enable. Tie it low in functional use.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - The eight chains on ``clk``
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - The chain on ``ring_clk``
+
+Shift runs both clocks at 100 MHz (mode ``shift``). Capture with ``scan_en`` low and
+``scan_mode`` high is not timed as a mode of its own. The macros are not on any chain and have no
+test port, so they need a memory test of your own or the functional path.
+
+Power
+-----
+
+Power is measured by sign-off at TT on the ``test=workload`` run of the testbench (37.0 us at
+line rate, 115.21 Gb/s), with the activity of a run without cell delays, so glitch power is left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Power (mW)
+     - Note
+   * - Clock network
+     - 5.00
+     -
+   * - Registers
+     - 4.15
+     -
+   * - Combinational logic
+     - 2.41
+     -
+   * - Macros
+     - 46.87
+     - estimate
+   * - Total
+     - 58.43
+     - estimate, 1.48 mW of it leakage
+   * - Energy over the workload
+     - 2,161 nJ
+     - estimate
+
+All figures are from ``signoff_first``. The macro figure is the sum of the macros' typical-only
+Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
+256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
+is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
+given at SS or FF.
+
+Power grid and bumps
+--------------------
+
+The bump map that the IR drop figure assumes is produced by ``scripts/bump_sources.py``.
+
+Seven-metal platform
+--------------------
+
+The block is built on a seven-metal variant of the kit's ASAP7 platform. ``make platform``
+runs ``scripts/make_platform.py``, which copies the installed platform under
+``build/platform/asap7_m7`` and removes M8, M9 and the vias that land on them (V7, V8, V9 and
+the pad layer above V9) from the technology LEF, the RC data and the router's layer set. It
+changes nothing else, so the kit's DRC and LVS decks apply unchanged. The rules that make it are
+in ``flow/platform.mk``. ``make test-platform`` checks the result and must fail on the kit's
+nine-metal LEF.
+
+You should read this block's views with the same seven-metal technology LEF and RC rules. The
+chip's own grid has no layer above M7 to reach the block's supply straps from.
+
+Views
+-----
+
+The hand-off views are built from the final database by ``make views`` into ``build/views/``,
+and ``make views-check`` reads every one of them back. These two targets are being added to the
+Makefile. None of the views is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - View
+     - File
+     - Note
+   * - Layout
+     - ``gap_recovery.gds``
+     - The fakeram macros have no layout, so their cells are empty
+   * - Abstract
+     - ``gap_recovery.lef``
+     - Outline, pins and obstructions on M1 to M7
+   * - Timing model, ``func``
+     - ``gap_recovery_func_SS.lib``, ``gap_recovery_func_TT.lib``,
+       ``gap_recovery_func_FF.lib``
+     - Estimates, because the macro timing is typical only
+   * - Netlist
+     - ``gap_recovery.v``
+     - Without supply pins, for timing and simulation
+   * - Netlist with supplies
+     - ``gap_recovery_pg.v``
+     - With ``VDD`` and ``VSS`` on every cell, for LVS and power
+   * - Parasitics
+     - ``gap_recovery_SS.spef``, ``gap_recovery_TT.spef``, ``gap_recovery_FF.spef``
+     - Extracted with the seven-metal rules
+   * - Constraints
+     - ``gap_recovery_func.sdc``, ``gap_recovery_shift.sdc``
+     - One for each mode, with the port budgets above
+
+Open items
+----------
+
+The block is not signed off. These items of ``signoff/pending`` were open after run
+``signoff_first``, and each will be taken up in the next layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Item
+     - Figure in ``signoff_first``
+     - Cause and next step
+   * - Setup, ``func`` at SS
+     - -10.3 ps on 6 of 21,437 endpoints (-28.5 ps in all)
+     - The feed FIFO's read pointer (fanout 75) to the output register, and the hold buffer's
+       free pool. Each 32-bit lane now has its own copy of the read pointer (``675cde8``), and
+       repair needs more setup margin at global routing.
+   * - Hold, ``func`` and ``shift`` at FF
+     - -3.1 ps on 10 endpoints
+     - Six ``feed_tdata`` and ``fill_tdata`` pin registers, three scan shift paths and one
+       macro input. Hold repair will run with one corner a session. Until then, the feed and
+       fill inputs need at least 3.1 ps of minimum delay outside the block at FF.
+   * - Slew, ``func`` and ``shift`` at SS
+     - 2 pins up to 0.329 ns against 0.32 ns
+     - Left by repair at the limit without margin
+   * - Clock pin slew at TT
+     - 144.4 ps against 60 ps on 429 of 10,152 clock pins
+     - Under the eight feed FIFO entry gates and the hold buffer's store gate. The flow SDC
+       needs a clock transition limit of 60 ps, and those branches need leaf buffers.
+   * - Static IR drop
+     - VDD 5.0% (35 mV), VSS 6.0% (42.3 mV) against 2%
+     - Worst at the heap regfiles on the north edge. The grid needs wider M6 straps, feed points
+       for the whole bump pad and bumps near the north edge. An estimate, see Power.
+   * - Routing
+     - 1 M4 spacing marker
+     - The state macro stands flush on interval macro 0. The macros need a gap of one M4 pitch.
+
+Other open points:
+
+- The hand-off views and their targets are being written, and none has been built or read back
+  yet.
+- The section on the power grid and bumps is still to be written.
+- The clock skew margin is thin, 75.8 ps at SS against 80 ps (``signoff_first``).
+- In ``shift`` mode the flow's own placement check cannot time the 8,718 endpoints behind the
+  49 clock gates, because OpenSTA passes no clock edge through a gate whose test enable is held
+  high. The flow counts them instead of failing, and sign-off times them.
+- The drain rate of held packets under sustained recovery has not been measured. The drain
+  engine reads about four cycles per cell, where the plan allows two. The testbench's hold
+  stress run passes.
+- The Murphi message model drops a late feed packet at the start of range 0, where the
+  specification holds it at the head of the list. That rule is checked only by the Python
+  reference model and the testbench, and the core reset is only partly covered by the model.
+- ``feed_ingress`` and ``fill_ingress`` repeat about 70 lines that one shared module could
+  hold. They stay as they are.
+- Run ``signoff_first`` was brought forward from ``4bfac29`` to ``1056baf`` before its clock
+  tree stage and restarted there. The stages before the tree take no file that changed.
+- The synthesized cell count (55,065 at commit ``8e1ae74``, flat) is about 15% above the
+  statement of work's estimate of 48,000 cells. No cell was added for size, and the plan gives
+  the measured count by unit in its section "Sizes and margins".
+- The CI run takes about 40 minutes, against an aim of 20 minutes, mostly in synthesis and
+  placement.
+- Every timing, power and IR figure that involves the macros rests on their typical-only views
+  and is an estimate.
+- DRC was judged on 77 of the 384 windows that the deck draws, and the 38,496 markers of 17
+  rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced
+  the metal to the cell pins and extracted no device (``signoff_first``).
