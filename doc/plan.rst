@@ -429,11 +429,116 @@ Sizes and margins
    * - Snapshot queue
      - 16 messages
      - 14 queued and 2 in the output buffer.
+   * - Cells
+     - 55,065
+     - The flow's flat synthesis of commit ``8e1ae74`` with ``HEAP_FLOP_LEVELS`` = 5, the lowest
+       of its range: 55,055 standard cells with 7,137 um\ :sup:`2` and the ten macros. The
+       statement of work estimated about 48,000 before the RTL was written. In the fixed core
+       the current RTL starts at 50.3% utilization. The count is broken down by unit below.
    * - Core outline
      - 233.2 x 145.5 um
      - 7,056 um\ :sup:`2` of standard cells in the frozen RTL's synthesized netlist and
        9,948 um\ :sup:`2` of macros at 50% utilization give 34,009 um\ :sup:`2`. The core is
        33,941 um\ :sup:`2` at 1.60:1, inside a die of 237.6 x 150.1 um.
+
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The count by unit comes from a second synthesis with the flow's settings that keeps the module
+of each unit as a level of its own and flattens every module below it into its unit. The
+optimizer then stops at the unit boundaries, so this count is 681 cells (1.2%) above the flat
+one, and the flat count stands as the size of the block. ``scripts/size_by_unit.py`` prints the
+table from the two synthesis reports. Both runs are of commit ``8e1ae74``. Cells are standard
+cells, and areas are Liberty areas at SS without the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 29 9 7 8 11 9
+
+   * - Unit
+     - Modules
+     - Cells
+     - Share
+     - Flops
+     - Area (um\ :sup:`2`)
+     - Macros
+   * - Sequence check, channel state and interval set
+     - ``channel_update``
+     - 7,973
+     - 14.3%
+     - 1,073
+     - 987.7
+     - 3
+   * - Deadline heap
+     - ``deadline_heap``, ``heap_level``
+     - 10,135
+     - 18.2%
+     - 1,384
+     - 1,264.3
+     - 2
+   * - Request issuer
+     - ``request_issuer``, ``issuer_buffer``
+     - 9,015
+     - 16.2%
+     - 1,359
+     - 1,097.6
+     - 0
+   * - Hold buffer and fill merger
+     - ``hold_buffer``
+     - 14,129
+     - 25.3%
+     - 2,658
+     - 1,834.3
+     - 5
+   * - Ingress units
+     - ``feed_ingress``, ``fill_ingress``
+     - 8,687
+     - 15.6%
+     - 2,613
+     - 1,292.1
+     - 0
+   * - Output merge
+     - ``output_merge``
+     - 1,809
+     - 3.2%
+     - 312
+     - 240.2
+     - 0
+   * - Ring and control registers
+     - ``ring_node``, ``ring_bridge``, ``control_registers``, ``event_counter``
+     - 3,966
+     - 7.1%
+     - 810
+     - 534.6
+     - 0
+   * - Reset synchronizers and top level
+     - ``reset_sync``, ``gap_recovery``
+     - 22
+     - 0.0%
+     - 4
+     - 2.8
+     - 0
+   * - Total with the units kept
+     -
+     - 55,736
+     - 100%
+     - 10,213
+     - 7,253.6
+     - 10
+   * - Flat synthesis of the flow
+     -
+     - 55,055
+     -
+     - 10,177
+     - 7,137.1
+     - 10
+
+Flops are counted before the flow swaps them for scan flops, and every unit's count includes its
+clock gates and the wrappers of its macros. The mapper's result also moves with unrelated RTL
+changes. Commit ``675cde8`` gave 54,410 cells flat, and ``8e1ae74``, which changes only the ring
+node and leaves that unit's count at 3,966, gave 55,065. Counts within about 1% of each other
+should therefore be taken as equal.
 
 RTL freeze
 ----------

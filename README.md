@@ -19,7 +19,10 @@ findings with the test or run that covers each.
 The RTL is frozen at commit `5e4c822`. Its synthesized netlist has 54,451 cells with
 7,056 um² of standard cells, and with the macros' 9,948 um² at 50% starting utilization and
 1.6:1 it sets the core at 233.2 x 145.5 um inside a die of 237.6 x 150.1 um. The outline is
-fixed. A later RTL change needs a reason from a report, a review finding or a failing test.
+fixed. The planned size is now the measured one. The current RTL (commit `8e1ae74`)
+synthesizes to 55,065 cells, ten of them macros, with 7,137 um² of standard cells, and
+*Gap-recovery block plan*, section "Sizes and margins", breaks the count down by unit. A
+later RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
