@@ -613,50 +613,84 @@ module control_tests;
     gap_recovery_tb.check_counters(.escalations(1));
   endtask
 
-  // A read frame whose header is on the ring in the first ring cycle after ring_rst_n rises is
-  // served like any other, and the frames behind it keep their framing
-  task automatic first_ring_cycle();
-    int status;
-    bit [31:0] data;
-    bit [31:0] words[$];
-    bit [31:0] expected;
-
-    note("ring reset: read frame in the first ring cycle after the reset");
+  // Ring reset with frames queued so that the first header is sampled on the given edge after
+  // ring_rst_n rises; returns every word that came out in the next 16 ring cycles
+  task automatic reset_with_frames(int edge_number, bit [31:0] words[$], output bit [31:0] out_words[$]);
     gap_recovery_tb.ring.acquire();
     @(negedge gap_recovery_tb.ring_clk);
     gap_recovery_tb.ring_rst_n = 0;
     ring_cycles(4);
 
-    // Watch raw words, because a frame split by the reset would confuse the monitor
+    // Queue the words so that the first is sampled on the given edge, where edge 0 is the last
+    // edge with ring_rst_n low
     @(negedge gap_recovery_tb.ring_clk);
     gap_recovery_tb.ring.resync();
-    gap_recovery_tb.ring.strict = 0;
-    gap_recovery_tb.ring_rst_n = 1;
-    gap_recovery_tb.ring.send_frame(gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP), 32'h0000_c0de);
-    ring_cycles(10);
-    words = gap_recovery_tb.ring.loose_words;
-    gap_recovery_tb.ring.resync();
-    gap_recovery_tb.ring.strict = 1;
-    gap_recovery_tb.ring.release_lock();
-
-    // Check the header and data word that came back
-    expected = gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP, 4'd0, 1, 3'(STATUS_PENDING));
+    gap_recovery_tb.ring.capture = 1;
+    if (edge_number == 2)
+      gap_recovery_tb.ring_rst_n = 1;
     foreach (words[i])
-      note($sformatf("ring reset: word %0d after the reset %08h", i, words[i]));
-    if (words.size() != 2 || words[0] != expected || words[1] != 32'h0000_c0de) begin
-      fail($sformatf("read frame in the first ring cycle after the reset came back as %0d words (%08h %08h), expected %08h 0000c0de",
-                     words.size(), words.size() > 0 ? words[0] : 32'h0, words.size() > 1 ? words[1] : 32'h0, expected));
+      gap_recovery_tb.ring.send_queue.push_back(words[i]);
+    repeat (2 - edge_number)
+      @(negedge gap_recovery_tb.ring_clk);
+    gap_recovery_tb.ring_rst_n = 1;
+    gap_recovery_tb.ring.header_edge = -1;
+    ring_cycles(3);
 
-      // Reset again so that the rest of the run starts from a framed ring
-      pulse_ring_reset();
-      return;
-    end
+    // Check that the first header after the rise was sampled where the case means it
+    if (gap_recovery_tb.ring.header_edge != (edge_number == 0 ? 1 : edge_number))
+      fail($sformatf("ring reset case: first header sampled on edge %0d after the rise, meant for edge %0d",
+                     gap_recovery_tb.ring.header_edge, edge_number == 0 ? 1 : edge_number));
+    ring_cycles(13);
 
+    out_words = gap_recovery_tb.ring.captured;
+    foreach (out_words[i])
+      note($sformatf("ring reset: word %0d out %08h", i, out_words[i]));
+    gap_recovery_tb.ring.capture = 0;
+    gap_recovery_tb.ring.resync();
+    gap_recovery_tb.ring.release_lock();
+  endtask
+
+  // Frames whose header is sampled on the first and on the second ring_clk edge after
+  // ring_rst_n rises
+  task automatic first_ring_cycle();
+    int status;
+    bit [31:0] data;
+    bit [31:0] out_words[$];
+    bit [31:0] read_header;
+    bit [31:0] probe_header;
+
+    read_header = gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP);
+    probe_header = gap_recovery_tb.ring.header(OP_PROBE, 16'h0);
+
+    // Drop the read on edge 1 whole, and serve the probe right behind it
+    note("ring reset: read frame with its header on the first edge after the rise");
+    reset_with_frames(1, '{read_header, 32'h0000_c0de, probe_header, 32'h0000_beef}, out_words);
+    if (out_words.size() != 2
+        || out_words[0] != gap_recovery_tb.ring.header(OP_PROBE, 16'h0, 4'd0, 1, 3'(STATUS_OK))
+        || out_words[1] != 32'h0000_beef)
+      fail($sformatf("read frame on the first edge after the ring reset and probe behind it: %0d words out, expected the served probe only",
+                     out_words.size()));
+    expect_frame(OP_FETCH, 16'h0, 32'h0, STATUS_IDLE, "fetch after the read dropped in the ring reset");
+    expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe after the read dropped in the ring reset");
+    expect_frame(OP_READ, REG_COALESCE_GAP, 32'h0, STATUS_PENDING, "read after the read dropped in the ring reset");
     complete_access(status, data);
     if (status != STATUS_OK || data != 32'h5a)
-      fail($sformatf("read started in the first ring cycle after the reset: %s, data %08h, expected OK 0x5a",
+      fail($sformatf("read after the read dropped in the ring reset: %s, data %08h, expected OK 0x5a",
                      gap_recovery_tb.ring.status_name(status), data));
-    expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe behind the first frame after the reset");
+
+    // Serve the read on edge 2 in full
+    note("ring reset: read frame with its header on the second edge after the rise");
+    reset_with_frames(2, '{read_header, 32'h0000_c0de}, out_words);
+    if (out_words.size() != 2
+        || out_words[0] != gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP, 4'd0, 1, 3'(STATUS_PENDING))
+        || out_words[1] != 32'h0000_c0de)
+      fail($sformatf("read frame on the second edge after the ring reset: %0d words out, expected the served read",
+                     out_words.size()));
+    complete_access(status, data);
+    if (status != STATUS_OK || data != 32'h5a)
+      fail($sformatf("read served on the second edge after the ring reset: %s, data %08h, expected OK 0x5a",
+                     gap_recovery_tb.ring.status_name(status), data));
+    expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe after the read on the second edge");
   endtask
 
   // Ring reset for a few ring cycles, with frames sent into it

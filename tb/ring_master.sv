@@ -18,7 +18,8 @@ module ring_master (
     bit [31:0] data;
     bit        header;
     bit [31:0] frame_header;
-    bit        lenient;
+    bit        expected;
+    bit        cut;
   } word_t;
 
 
@@ -29,23 +30,27 @@ module ring_master (
   word_t     history[2];
   bit        next_is_header = 1;
   bit [31:0] frame_header = 0;
+  bit        frame_expected = 0;
 
-  // Frames served by the node, and raw words while the check is off
-  bit        strict = 1;
+  // Frames served by the node, and every output word while a test captures them
   bit [31:0] served_header = 0;
   ring_frame_t    responses[$];
-  bit [31:0] loose_words[$];
+  bit        capture = 0;
+  bit [31:0] captured[$];
 
+  // Edges since ring_rst_n rose, counting the one that samples the word; the node drops every
+  // word sampled on edge 0 or 1 and every data word whose header it dropped
   longint    ring_cycle = 0;
   int        reset_cycles = 0;
-  int        reset_quiet = 0;
+  int        high_edges = 0;
+  int        header_edge = -1;
   bit        lock = 0;
 
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
-    history[0] = '{0, 0, 0, 0, 0};
-    history[1] = '{0, 0, 0, 0, 0};
+    history[0] = '{0, 0, 0, 0, 0, 0};
+    history[1] = '{0, 0, 0, 0, 0, 0};
   end
 
   function automatic bit [31:0] header(bit [1:0] op, bit [15:0] address, bit [3:0] hop = 0, bit served = 0,
@@ -66,14 +71,11 @@ module ring_master (
     endcase
   endfunction
 
-  // Start over at a frame boundary, after a ring reset
+  // Forget queued words and answers around a ring reset
   function automatic void resync();
-    next_is_header = 1;
-    history[0] = '{0, 0, 0, 0, 0};
-    history[1] = '{0, 0, 0, 0, 0};
     send_queue.delete();
     responses.delete();
-    loose_words.delete();
+    captured.delete();
   endfunction
 
   // Compare the output word with the input word of two edges before
@@ -81,14 +83,20 @@ module ring_master (
     bit [31:0] expected;
     bit [31:0] owner;
     if (!word.valid) begin
-      if (ring_out_valid && reset_quiet == 0)
+      if (ring_out_valid)
         fail($sformatf("ring output word %08h with no input two cycles before", ring_out_data));
       return;
     end
 
-    // A ring reset drops the words it meets, and its synchronizer keeps it for a few cycles more
+    if (!word.expected) begin
+      if (ring_out_valid)
+        fail($sformatf("ring word %08h dropped by the ring reset came out as %08h", word.data, ring_out_data));
+      return;
+    end
+
+    // A reset that falls after the word was sampled may drop it
     if (!ring_out_valid) begin
-      if (!word.lenient)
+      if (!word.cut)
         fail($sformatf("ring word %08h did not come out two cycles later", word.data));
       return;
     end
@@ -125,21 +133,31 @@ module ring_master (
     word_t now;
     ring_cycle++;
 
-    if (!ring_rst_n)
-      reset_quiet = 6;
-    else if (reset_quiet > 0)
-      reset_quiet--;
+    // Restart the framing while ring_rst_n is low
+    if (!ring_rst_n) begin
+      high_edges = 0;
+      next_is_header = 1;
+      history[0].cut = 1;
+      history[1].cut = 1;
+    end else if (high_edges < 1000) begin
+      high_edges++;
+    end
 
     now.valid = ring_in_valid;
     now.data = ring_in_data;
     now.header = 0;
     now.frame_header = frame_header;
-    now.lenient = reset_quiet > 0;
-    if (ring_in_valid) begin
+    now.expected = 0;
+    now.cut = 0;
+    if (ring_in_valid && ring_rst_n) begin
       now.header = next_is_header;
-      if (next_is_header)
+      if (next_is_header) begin
         frame_header = ring_in_data;
+        frame_expected = high_edges >= 2;
+        header_edge = high_edges;
+      end
       now.frame_header = frame_header;
+      now.expected = frame_expected;
       next_is_header = !next_is_header;
     end
 
@@ -151,10 +169,9 @@ module ring_master (
       reset_cycles = 0;
     end
 
-    if (strict)
-      check_word(history[1]);
-    else if (ring_out_valid)
-      loose_words.push_back(ring_out_data);
+    check_word(history[1]);
+    if (capture && ring_out_valid)
+      captured.push_back(ring_out_data);
     history[1] = history[0];
     history[0] = now;
 
