@@ -76,10 +76,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets again.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 
 # Fill the rows and tie the new cells to the supplies.
 filler_placement $::env(FILL_CELLS)
