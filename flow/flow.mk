@@ -104,3 +104,23 @@ eco $(FLOW_RESULTS)/6_1_fill.odb: | $(FLOW_RESULTS)/5_route.odb platform
 
 final $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/6_1_fill.odb platform
 	$(RUN_FINAL)
+
+# Cells and area by unit, from a synthesis of its own that keeps each unit's module.
+# Slang names a module after its instance. Each $$$$ reaches the flow's make as $$, which it
+# reads as one $. A keep size of 10^9 keeps no module but the named ones.
+UNIT_WORK := $(PROJECT_ROOT)/build/flow_units
+UNIT_MODULES := channel_update$$$$gap_recovery.u_update deadline_heap$$$$gap_recovery.u_heap \
+  request_issuer$$$$gap_recovery.u_issuer hold_buffer$$$$gap_recovery.u_hold \
+  feed_ingress$$$$gap_recovery.u_feed fill_ingress$$$$gap_recovery.u_fill \
+  output_merge$$$$gap_recovery.u_merge ring_node$$$$gap_recovery.u_ring \
+  ring_bridge$$$$gap_recovery.u_bridge control_registers$$$$gap_recovery.u_control
+
+.PHONY: size-by-unit
+size-by-unit: $(FLOW_RESULTS)/1_synth.odb | platform
+	$(ORFS) WORK_HOME=$(UNIT_WORK) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=1000000000 \
+	  SYNTH_KEEP_MODULES='$(UNIT_MODULES)' do-yosys-canonicalize do-yosys
+	$(PYTHON3) $(PROJECT_ROOT)/scripts/size_by_unit.py \
+	  --stat $(UNIT_WORK)/reports/asap7/gap_recovery/base/synth_stat.txt \
+	  --flat-stat $(FLOW_REPORTS)/synth_stat.txt \
+	  --liberty $(M7_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_SS_nldm_2*.lib* \
+	    $(M7_PLATFORM_DIR)/lib/NLDM/{fakeram_256x64,fakeram_256x128,fakeram7_256x32,fakeregfile_64x64}.lib
