@@ -691,6 +691,23 @@ module control_tests;
       fail($sformatf("read served on the second edge after the ring reset: %s, data %08h, expected OK 0x5a",
                      gap_recovery_tb.ring.status_name(status), data));
     expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe after the read on the second edge");
+
+    // Take the word on edge 1 as a header even when it ends a frame begun in the reset, and drop
+    // it whole with the word behind it
+    note("ring reset: frame cut by the rise of ring_rst_n");
+    reset_with_frames(0, '{read_header, probe_header, 32'h0000_beef, read_header, 32'h0000_c0de}, out_words);
+    if (out_words.size() != 2
+        || out_words[0] != gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP, 4'd0, 1, 3'(STATUS_PENDING))
+        || out_words[1] != 32'h0000_c0de) begin
+      fail($sformatf("frame cut by the rise of ring_rst_n: %0d words out, expected the served read behind it only",
+                     out_words.size()));
+      pulse_ring_reset();
+      return;
+    end
+    complete_access(status, data);
+    if (status != STATUS_OK || data != 32'h5a)
+      fail($sformatf("read behind the frame cut by the ring reset: %s, data %08h, expected OK 0x5a",
+                     gap_recovery_tb.ring.status_name(status), data));
   endtask
 
   // Ring reset for a few ring cycles, with frames sent into it
