@@ -297,14 +297,16 @@ word. The node holds one access at a time.
 
 The data word of a fetch returns the read data after a completed read and zero otherwise. The
 data word of every other frame is passed on unchanged. A fetch always returns the state of the
-last access, also while the core is not ready, and a repeated fetch returns the same. After
-``ring_rst_n`` rises, the first valid word that the node sees is taken as a header.
+last access, also while the core is not ready, and a repeated fetch returns the same.
 
 The node's reset synchronizer releases it on the second rising edge of ``ring_clk`` after
-``ring_rst_n`` rises. A frame whose header is sampled on the first edge is dropped whole, so
-that neither word is served or passed on, and the next valid word is again a header. A frame
-whose header is sampled on the second edge or later is served. Every node on the ring leaves
-reset on the same edge, so a word from the node before can first arrive after it.
+``ring_rst_n`` rises. The node keeps splitting the incoming words into headers and data words
+while it is in reset, so a frame keeps its framing across the reset. A frame whose header is
+sampled in reset, up to and including the first edge after ``ring_rst_n`` rises, is dropped
+whole, so that neither word is served or passed on, and the next valid word is a header. A frame
+whose header is sampled on the second edge or later is served. Every node on the ring shares the
+reset and leaves it on the same edge, so the ring is idle when ``ring_rst_n`` rises and the first
+valid word after the rise is a header.
 
 Registers
 ---------
