@@ -176,3 +176,20 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
      - Halos beside the macro pin edges leave room for hold buffers.
      - sign-off hold at FF in run ``signoff_first``: one macro input (``wd_in[67]`` of
        interval macro 0) misses by 0.5 ps and is listed; 3,660 hold buffers in the block
+   * - 23
+     - A frame whose header is sampled on the last edge in ring reset has its data word on the
+       first edge after the rise. Taking that word as a header, as the specification first
+       said, would serve whatever the ring master meant as data.
+     - medium
+     - The node keeps its framing through the reset and drops the cut frame whole. The
+       specification now says so in *Register ring*.
+     - ``test=ring_reset`` (frame cut by the rise of ``ring_rst_n``)
+   * - 24
+     - A header followed by an idle cycle. The specification says that a frame is two words on
+       consecutive valid cycles, which does not settle whether an idle cycle ends the frame.
+       The node ends it, serves the header alone and takes the next valid word as a header.
+     - low
+     - None in the specification yet. The bench follows the node, and the ring master never
+       sends such a frame outside the ring reset cases.
+     - ``test=ring_reset`` (frame cut by the rise of ``ring_rst_n``, whose last header has no
+       data word)

@@ -626,6 +626,7 @@ module control_tests;
     @(negedge gap_recovery_tb.ring_clk);
     gap_recovery_tb.ring.resync();
     gap_recovery_tb.ring.capture = 1;
+    gap_recovery_tb.ring.header_edge = -1;
     if (edge_number == 2)
       gap_recovery_tb.ring_rst_n = 1;
     foreach (words[i])
@@ -633,13 +634,12 @@ module control_tests;
     repeat (2 - edge_number)
       @(negedge gap_recovery_tb.ring_clk);
     gap_recovery_tb.ring_rst_n = 1;
-    gap_recovery_tb.ring.header_edge = -1;
     ring_cycles(3);
 
-    // Check that the first header after the rise was sampled where the case means it
-    if (gap_recovery_tb.ring.header_edge != (edge_number == 0 ? 1 : edge_number))
+    // Check that the first header was sampled where the case means it
+    if (gap_recovery_tb.ring.header_edge != edge_number)
       fail($sformatf("ring reset case: first header sampled on edge %0d after the rise, meant for edge %0d",
-                     gap_recovery_tb.ring.header_edge, edge_number == 0 ? 1 : edge_number));
+                     gap_recovery_tb.ring.header_edge, edge_number));
     ring_cycles(13);
 
     out_words = gap_recovery_tb.ring.captured;
@@ -692,21 +692,25 @@ module control_tests;
                      gap_recovery_tb.ring.status_name(status), data));
     expect_frame(OP_PROBE, 16'h0, 32'h0, STATUS_OK, "probe after the read on the second edge");
 
-    // Take the word on edge 1 as a header even when it ends a frame begun in the reset, and drop
-    // it whole with the word behind it
+    // Drop a frame cut by the rise whole, with its data word on edge 1. The words behind it keep
+    // their framing, so 0x0000beef is served as a probe and the read header travels as its data
+    // word. The probe 0x0000c0de is served with no data word, because the idle cycle behind it
+    // ends its frame.
     note("ring reset: frame cut by the rise of ring_rst_n");
     reset_with_frames(0, '{read_header, probe_header, 32'h0000_beef, read_header, 32'h0000_c0de}, out_words);
-    if (out_words.size() != 2
-        || out_words[0] != gap_recovery_tb.ring.header(OP_READ, REG_COALESCE_GAP, 4'd0, 1, 3'(STATUS_PENDING))
-        || out_words[1] != 32'h0000_c0de) begin
-      fail($sformatf("frame cut by the rise of ring_rst_n: %0d words out, expected the served read behind it only",
+    if (out_words.size() != 3
+        || out_words[0] != gap_recovery_tb.ring.header(OP_PROBE, 16'hbeef, 4'd0, 1, 3'(STATUS_OK))
+        || out_words[1] != read_header
+        || out_words[2] != gap_recovery_tb.ring.header(OP_PROBE, 16'hc0de, 4'd0, 1, 3'(STATUS_OK)))
+      fail($sformatf("frame cut by the rise of ring_rst_n: %0d words out, expected probe 0x0000beef served, the read header as its data word and probe 0x0000c0de served",
                      out_words.size()));
-      pulse_ring_reset();
-      return;
-    end
+
+    // Check that the read header was not served
+    expect_frame(OP_FETCH, 16'h0, 32'h0, STATUS_IDLE, "fetch after the frame cut by the ring reset");
+    expect_frame(OP_READ, REG_COALESCE_GAP, 32'h0, STATUS_PENDING, "read after the frame cut by the ring reset");
     complete_access(status, data);
     if (status != STATUS_OK || data != 32'h5a)
-      fail($sformatf("read behind the frame cut by the ring reset: %s, data %08h, expected OK 0x5a",
+      fail($sformatf("read after the frame cut by the ring reset: %s, data %08h, expected OK 0x5a",
                      gap_recovery_tb.ring.status_name(status), data));
   endtask
 

@@ -38,8 +38,9 @@ module ring_master (
   bit        capture = 0;
   bit [31:0] captured[$];
 
-  // Edges since ring_rst_n rose, counting the one that samples the word; the node drops every
-  // word sampled on edge 0 or 1 and every data word whose header it dropped
+  // Edges since ring_rst_n rose, counting the one that samples the word. The framing runs on
+  // through the reset, and the node drops whole every frame whose header it samples in reset or
+  // on edge 1.
   longint    ring_cycle = 0;
   int        reset_cycles = 0;
   int        high_edges = 0;
@@ -133,10 +134,9 @@ module ring_master (
     word_t now;
     ring_cycle++;
 
-    // Restart the framing while ring_rst_n is low
+    // Count the edges since the rise
     if (!ring_rst_n) begin
       high_edges = 0;
-      next_is_header = 1;
       history[0].cut = 1;
       history[1].cut = 1;
     end else if (high_edges < 1000) begin
@@ -149,16 +149,21 @@ module ring_master (
     now.frame_header = frame_header;
     now.expected = 0;
     now.cut = 0;
-    if (ring_in_valid && ring_rst_n) begin
+
+    // Split the words into frames, also in reset; an idle cycle ends a frame
+    if (ring_in_valid) begin
       now.header = next_is_header;
       if (next_is_header) begin
         frame_header = ring_in_data;
-        frame_expected = high_edges >= 2;
-        header_edge = high_edges;
+        frame_expected = ring_rst_n && high_edges >= 2;
+        if (header_edge < 0)
+          header_edge = high_edges;
       end
       now.frame_header = frame_header;
       now.expected = frame_expected;
       next_is_header = !next_is_header;
+    end else begin
+      next_is_header = 1;
     end
 
     if (!ring_rst_n) begin
