@@ -12,6 +12,10 @@ VIEWS_NETLIST ?= $(VIEWS_RESULTS)/6_final.v
 VIEWS_PLATFORM_DIR ?= $(M7_PLATFORM_DIR)
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 
+# A missing input fails the view that reads it, and never starts the flow.
+VIEWS_ODB_INPUT := $(wildcard $(VIEWS_ODB))
+VIEWS_NETLIST_INPUT := $(wildcard $(VIEWS_NETLIST))
+
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_MACROS := $(shell sed -n 's/^MACRO_MASTERS = //p' $(PROJECT_ROOT)/flow/config.mk)
@@ -41,15 +45,16 @@ views: $(GDS_VIEW) $(LEF_VIEW) $(NETLIST_VIEW) $(PG_NETLIST_VIEW) $(LIB_VIEWS) $
 	@echo "views: every view is in $(VIEWS_DIR)"
 
 # copy the GDS and check its layers
-$(GDS_VIEW): $(VIEWS_GDS)
+# The copy follows the final database, because naming the flow's GDS here lets make rebuild any missing flow stage.
+$(GDS_VIEW): $(VIEWS_ODB_INPUT)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_GDS) $@
 	$(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_gds.py --gds $@ --lyt $(VIEWS_LYT) || { rm -f $@; exit 1; }
 
 # copy the netlist
-$(NETLIST_VIEW): $(VIEWS_NETLIST)
+$(NETLIST_VIEW): $(VIEWS_NETLIST_INPUT)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(VIEWS_NETLIST) $@
 
 # derive each mode's constraints without drivers and loads
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/work/views_$(mode).sdc)
@@ -58,7 +63,7 @@ $(VIEWS_DIR)/work/views_%.sdc: $(PROJECT_ROOT)/constraints/%.sdc $(PROJECT_ROOT)
 
 # extract each corner and write its timing model
 # Each corner has its own session, because with several corners loaded the model of one takes another's clock arrivals.
-$(VIEWS_DIR)/spef/gap_recovery_%.spef $(VIEWS_DIR)/lib/gap_recovery_func_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/work/views_func.sdc \
+$(VIEWS_DIR)/spef/gap_recovery_%.spef $(VIEWS_DIR)/lib/gap_recovery_func_%.lib: $(VIEWS_ODB_INPUT) $(VIEWS_DIR)/work/views_func.sdc \
     $(VIEWS_SCRIPTS)/views_corner.tcl $(VIEWS_SCRIPTS)/views_libs.tcl
 	@mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/lib $(VIEWS_DIR)/logs
 	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_DIR)/work/views_func.sdc \
@@ -68,7 +73,7 @@ $(VIEWS_DIR)/spef/gap_recovery_%.spef $(VIEWS_DIR)/lib/gap_recovery_func_%.lib: 
 	  || { rm -f $(VIEWS_DIR)/spef/gap_recovery_$*.spef $(VIEWS_DIR)/lib/gap_recovery_func_$*.lib; exit 1; }
 
 # write each mode's constraints with the reference pins resolved
-$(VIEWS_DIR)/sdc/gap_recovery_%.sdc: $(VIEWS_DIR)/work/views_%.sdc $(VIEWS_DIR)/spef/gap_recovery_TT.spef $(VIEWS_ODB) \
+$(VIEWS_DIR)/sdc/gap_recovery_%.sdc: $(VIEWS_DIR)/work/views_%.sdc $(VIEWS_DIR)/spef/gap_recovery_TT.spef $(VIEWS_ODB_INPUT) \
     $(VIEWS_SCRIPTS)/views_sdc.tcl $(VIEWS_SCRIPTS)/views_libs.tcl
 	@mkdir -p $(@D) $(VIEWS_DIR)/logs
 	$(VIEWS_ENV) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_DIR)/spef/gap_recovery_TT.spef VIEWS_SDC=$< VIEWS_OUT=$@ VIEWS_MODE=$* \
@@ -76,7 +81,7 @@ $(VIEWS_DIR)/sdc/gap_recovery_%.sdc: $(VIEWS_DIR)/work/views_%.sdc $(VIEWS_DIR)/
 	  || { rm -f $@; exit 1; }
 
 # write the abstract and the netlist with supplies
-$(LEF_VIEW) $(PG_NETLIST_VIEW) &: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/views_abstract.tcl
+$(LEF_VIEW) $(PG_NETLIST_VIEW) &: $(VIEWS_ODB_INPUT) $(VIEWS_SCRIPTS)/views_abstract.tcl
 	@mkdir -p $(dir $(LEF_VIEW)) $(dir $(PG_NETLIST_VIEW)) $(VIEWS_DIR)/logs
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_LEF=$(LEF_VIEW) VIEWS_PG_NETLIST=$(PG_NETLIST_VIEW) \
 	  $(VIEWS_RUN) --log $(VIEWS_DIR)/logs/abstract.log -- openroad -no_init -exit $(VIEWS_SCRIPTS)/views_abstract.tcl \
