@@ -291,6 +291,112 @@ its last packet has been granted the output, which is when ``output_merge`` star
 or not ``out_tready`` is high. A feed packet of the channel can then never pass a
 drained one.
 
+Drain rate
+~~~~~~~~~~
+
+With the output otherwise idle, the drain must sustain at least the rate at which a 100 Gb/s
+port delivers packets of the same size into the block, so that the held backlog of a channel
+shrinks. A frame of B bytes carries ceil(B/16) payload beats and takes (B + 20) x 8 bits on the
+line, with 20 bytes of preamble and inter-frame gap, so the required rate is
+ceil(B/16) x 1.111 / ((B + 20) x 0.08) beats a cycle. The sizes are the frame sizes that
+line-rate benchmarks use (RFC 2544).
+
+The hold run (``test=hold``, seed 0x12345678) measures the rate at its end. A channel holds a
+list of packets of one size behind a lost packet, and the fill of that packet starts the drain.
+The rate is counted from the first beat of the third drained packet to the first beat of the
+last, so that the engine's start is left out and every packet counted pays its own walk. The
+run is repeated under in-order feed, where 4-beat packets on 32 other channels arrive every 8
+cycles and take the output first. That figure is drained beats per output cycle left free by
+the feed. The run checks that every feed packet came out and that ``DUPLICATES`` did not
+change, so no feed packet was taken for a duplicate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 18 22 22
+
+   * - Frame (bytes)
+     - Beats
+     - Required (beats a cycle)
+     - Idle output (beats a cycle)
+     - Under feed (beats a free cycle)
+     - Checked
+   * - 64
+     - 4
+     - 0.661
+     - 1.000
+     - 1.000
+     - yes
+   * - 128
+     - 8
+     - 0.751
+     - 1.000
+     - 1.000
+     - yes
+   * - 256
+     - 16
+     - 0.805
+     - 1.000
+     - 1.000
+     - yes
+   * - 512
+     - 32
+     - 0.835
+     - 1.000
+     - 1.000
+     - yes
+   * - 1024
+     - 64
+     - 0.851
+     - 1.000
+     - 1.000
+     - yes
+   * - 1280
+     - 80
+     - 0.855
+     - 1.000
+     - 1.000
+     - yes
+   * - 1518
+     - 95
+     - 0.858
+     - 1.000
+     - 1.000
+     - yes
+   * - 65
+     - 5
+     - 0.817
+     - 0.714
+     - 1.000
+     - no
+   * - 129
+     - 9
+     - 0.839
+     - 0.900
+     - 1.000
+     - no
+   * - 193
+     - 13
+     - 0.848
+     - 0.929
+     - 1.000
+     - no
+
+The hold run fails when any of the seven benchmark sizes drains below its required rate with
+the output idle. A packet whose last cell holds a single beat is slower, because the idle
+output cannot hide the engine's walk to the next packet behind one beat. It costs two cycles a
+packet at 5 beats and one at 9 and 13 beats. The 5-beat packet falls below the 100 Gb/s rate
+of its shortest frame (0.714 against 0.817 beats a cycle), and of the 5-beat frames only those
+of 78 to 80 bytes are met. The 9- and 13-beat packets meet the rate of their shortest frames.
+These lengths are a known weakness of the drain engine, so they are measured and listed but
+are not part of the check. Under feed the engine walks while a feed packet holds the output,
+and every free cycle is used at every size.
+
+The check bounds the rate at the requirement, not at the 1.000 beats a cycle that the engine
+reaches. The bad input ``tests/cases/drain_one_buffer.patch`` lets the engine read a cell only
+when both drain buffers are empty. It brings every size to about 0.667 beats a cycle and fails
+six of the seven sizes, and 64-byte frames pass at 0.667 against 0.661. A single extra engine
+cycle for every cell slows 64-byte frames to 0.800 beats a cycle and is not caught.
+
 Escalation and re-arm
 ---------------------
 
