@@ -14,6 +14,7 @@ include tests/unit/unit.mk
 include tests/checks.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/views.mk
 
 # sign-off of the function levels
 signoff-function:
@@ -27,6 +28,7 @@ signoff-early:
 ci:
 	bash .ci/run
 
-# the layout from the sources, then every check of the sign-off command and the project's own
+# the layout from the sources, then every check of the sign-off command and the project's own,
+# and the hand-off views
 signoff: final
 	scripts/signoff_all.sh $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS)

@@ -5,7 +5,7 @@
 # insertion delay is the rising edge's latest arrival at a sink from the clock
 # port, and the skew is the spread of those arrivals over the clock's sinks.
 #
-# Environment: CLOCK_ODB, CLOCK_CORNER (SS, TT or FF), PLATFORM_DIR,
+# Environment: CLOCK_ODB, CLOCK_CORNER (SS, TT or FF), CLOCK_SPEF, PLATFORM_DIR,
 # optionally CLOCK_EDIT (a Tcl file sourced after the database is read).
 
 set max_insertion_ps 350
@@ -72,8 +72,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Time on the written SPEF, as sign-off does: timing on the extraction held in the session
+  # read about 50 ps less clock network delay on the same database.
   puts "clock_tree: extracting the routed wires"
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(CLOCK_SPEF)
+  write_spef $spef
+  read_spef $spef
 } else {
   puts "clock_tree: no routed wires, so clock wires are estimated on M5"
   set_wire_rc -clock -layer M5

@@ -43,6 +43,9 @@ check "scan shift through every chain" make --no-print-directory scan-sim SCAN_O
 check "scan shift fails on a cut chain" make --no-print-directory scan-sim-bad SCAN_ODB="${results}/6_final.odb"
 check "four-state reset simulation" make --no-print-directory four-state
 check "four-state simulation fails on an unreset valid" make --no-print-directory four-state-bad
+check "hand-off views" make --no-print-directory views
+check "hand-off views read back" make --no-print-directory views-check
+check "view read-back fails on a broken LEF and SPEF" make --no-print-directory views-check-bad
 
 # wait for the sign-off command and show its verdict
 finish_signoff() {

@@ -79,14 +79,14 @@ check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_CORNERS))
 
 $(addprefix check-clock-tree-,$(CLOCK_CORNERS)): check-clock-tree-%:
 	@mkdir -p build/clock_tree
-	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$* PLATFORM_DIR=$(M7_PLATFORM_DIR) \
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$* CLOCK_SPEF=build/clock_tree/$*.spef PLATFORM_DIR=$(M7_PLATFORM_DIR) \
 	  openroad -no_init -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl 2>&1 | tee build/clock_tree/$*.log; \
 	  exit $${PIPESTATUS[0]}
 
 # Delay cells in front of one macro's clock pin must fail on skew.
 check-clock-tree-bad:
 	@mkdir -p build/clock_tree
-	@{ CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=SS PLATFORM_DIR=$(M7_PLATFORM_DIR) CLOCK_EDIT=$(CHECKS_DIR)cases/clock_late_macro.tcl \
+	@{ CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=SS CLOCK_SPEF=build/clock_tree/bad.spef PLATFORM_DIR=$(M7_PLATFORM_DIR) CLOCK_EDIT=$(CHECKS_DIR)cases/clock_late_macro.tcl \
 	    openroad -no_init -exit $(CHECKS_ROOT)/scripts/clock_tree.tcl; echo $$? >build/clock_tree/bad.status; } 2>&1 \
 	    | tee build/clock_tree/bad.log
 	@if [ "$$(cat build/clock_tree/bad.status)" = 0 ]; then echo "check-clock-tree-bad: the late macro passed"; exit 1; fi
