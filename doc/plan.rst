@@ -678,3 +678,48 @@ the register tree, so the macros are clocked at the depth of the flops around th
 
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.
+
+Power grid
+----------
+
+The grid is sized for a static drop of 2% of the supply on each rail, which is 14 mV at the
+typical corner (0.7 V) that sign-off uses for power. At the workload's 58.4 mW (run
+``signoff_first``: 11.5 mW of standard cells, 30.4 mW of macro power from the macro views and
+the 16.5 mW that the statement assumes for the ten macros on top of it) each rail carries
+83 mA. The macros draw 80% of it on 30% of the core, and the two heap regfiles alone draw 6 mW
+each on 8.4 x 28 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Level
+     - Structure
+     - Share of the 14 mV
+   * - Rails
+     - M1 and M2 followpins every 0.54 um per net, stacked to M5 every 5.4 um
+     - Under 1 mV. A stack serves 2.9 um\ :sup:`2` of standard cells, about 2 uA.
+   * - M5
+     - 0.12 um straps every 5.4 um per net over the rows
+     - Under 1 mV between M6 crossings.
+   * - Macro grid
+     - 0.12 um M5 straps every 1.08 um across each macro's M4 supply pins
+     - About 2 mV at a regfile. The 5.4 um pitch gave a regfile one or two straps, so its
+       8.5 mA passed through about 30 M4 to M5 cuts at 11.8 ohm each; the macro grid gives
+       it about 140.
+   * - M6 and M7 mesh
+     - 0.416 um M6 and 0.544 um M7 straps every 5.4 um per net, 19% and 27% of their tracks
+     - About 3 mV of spreading from a bump. The mesh has a sheet resistance of about
+       4.4 ohm a square. Fed at one point per bump (5.9 mA), the spreading to the next bump
+       is about 16 mV, which was the miss of run ``signoff_first``. Fed over a 16 um pad, it is
+       about 3 mV.
+   * - Bumps
+     - 16 um pads at a 50 um pitch per rail, VDD and VSS alternating 25 um apart in rows
+       50 um apart
+     - The pad meets every M7 strap of its rail under its footprint. The chip must provide
+       this bump map (see the integration notes).
+
+The straps on M6 and M7 stay under the 30% limit of the statement. The flow's own estimate
+(``flow/scripts/ir_estimate.tcl``, the power analysis of OpenROAD on the last run's power per
+instance) reads about twice sign-off's drop on the same database, so it is used to compare grids
+and not as the figure.
