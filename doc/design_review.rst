@@ -193,3 +193,11 @@ are named by their plusargs (``test=gaps`` is the run ``+test=gaps``).
        sends such a frame outside the ring reset cases.
      - ``test=ring_reset`` (frame cut by the rise of ``ring_rst_n``, whose last header has no
        data word)
+   * - 25
+     - With the output idle, a packet whose last cell holds one beat leaves the engine's walk to
+       the next packet uncovered. 5-beat packets drain at 0.714 beats a cycle, below the 0.817
+       at which a 100 Gb/s port delivers 65-byte frames, so a backlog of them can grow.
+     - low
+     - None. The plan lists the rate of 5-, 9- and 13-beat packets in *Drain rate* and keeps
+       them out of the check, which covers the benchmark frame sizes.
+     - ``test=hold`` (drain rate, measured and listed)
