@@ -248,6 +248,7 @@ begin
   end;
   state[c].range_count := state[c].range_count - 1;
   undefine state[c].ranges[state[c].range_count];
+  state[c].retry_count := 0;
 end;
 
 procedure open_range(c: channel_t; first: seq_t; last: seq_t);
@@ -326,6 +327,7 @@ end;
 
 function classify(c: channel_t; s: seq_t; is_fill: boolean): decision_t;
 var need: 0..2;
+    closed: boolean;
 begin
   if state[c].escalated then
     return DROPPED;
@@ -349,18 +351,33 @@ begin
         return DROPPED;
       end;
     end;
+
+    -- A late feed packet goes to the head of the list and leaves with a drain, because a
+    -- fill may already wait in the recovery queue ahead of it.
     if FIX_FEED_AT_START & !is_fill then
-      return DROPPED;
-    end;
-    if state[c].ranges[0].first = state[c].ranges[0].last then
-      close_range_zero(c);
-      if state[c].held then
-        assert !drain_due[c] "drain queued twice";
-        state[c].drain_pending := true;
-        drain_due[c] := true;
+      if free_cells < 1 then
+        escalate(c);
+        return DROPPED;
       end;
+      free_cells := free_cells - 1;
+      put_at_head(c, s);
+    end;
+
+    closed := state[c].ranges[0].first = state[c].ranges[0].last;
+    if closed then
+      close_range_zero(c);
     else
       state[c].ranges[0].first := s + 1;
+    end;
+
+    -- Queue a drain for a list left below the expected value
+    if state[c].held & (closed | (FIX_FEED_AT_START & !is_fill)) then
+      assert !drain_due[c] "drain queued twice";
+      state[c].drain_pending := true;
+      drain_due[c] := true;
+    end;
+    if FIX_FEED_AT_START & !is_fill then
+      return HELD;
     end;
     return STRAIGHT;
   end;
@@ -548,8 +565,9 @@ ruleset c: channel_t do
     feed_next[c] := feed_next[c] + 1;
   end;
 
+  -- Channel 1 loses only its second packet, the one loss that opens a range on it.
   rule "feed loses packet"
-    feed_next[c] < feed_end(c)
+    feed_next[c] < feed_end(c) & (c = 0 | feed_next[c] = 1)
   ==>
   begin
     late[c][feed_next[c]] := c = 0;

@@ -32,7 +32,7 @@ $(MURPHI_BINARIES): $(MURPHI_BUILD)/%: $(MURPHI_BUILD)/%.c
 $(MURPHI_BUILD)/%.pass: $(MURPHI_BUILD)/%
 	@echo "murphi: checking $* (limit $(MURPHI_SECONDS) s)"
 	@rm -f $@
-	@status=0; timeout $(MURPHI_SECONDS) ./$< > $(MURPHI_BUILD)/$*.log 2>&1 || status=$$?; \
+	@status=0; timeout $(MURPHI_SECONDS) $(abspath $<) > $(MURPHI_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MURPHI_BUILD)/$*.log; then \
 	  grep -A3 "error trace for\|violated" $(MURPHI_BUILD)/$*.log | head -20; \
 	  echo "murphi: $* FAILED (exit $$status, log $(MURPHI_BUILD)/$*.log)"; exit 1; \
