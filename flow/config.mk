@@ -61,8 +61,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # Leaf nets whose clock pin edge is over 70 ps at SS (about 54 ps at TT) are split.
 export GAP_LEAF_SLEW_PS = 70
 # Detailed routing took 21 ps of setup back from global routing in the first full run, and
-# sign-off's hold at FF was 8 ps under the flow's, so the margins cover both.
-export HOLD_SLACK_MARGIN = 15
+# sign-off's hold at FF was 8 ps under the flow's, so the margins cover both. A hold margin
+# of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
@@ -72,8 +73,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # timing ECO on the routed database, on extracted wires (margins in ps and percent)
-export GAP_ECO_SETUP_MARGIN = 10
-export GAP_ECO_HOLD_MARGIN = 8
+export GAP_ECO_SETUP_MARGIN = 5
+export GAP_ECO_HOLD_MARGIN = 5
 export GAP_ECO_SLEW_MARGIN = 10
 
 # GDS: the fakeram macros have no layout

@@ -74,9 +74,12 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# Route the touched nets again.
+# Route the touched nets again. Detailed routing passes over the whole block however few
+# nets changed, so it is left out when the repair changed nothing.
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 
 # Fill the rows and tie the new cells to the supplies.
 filler_placement $::env(FILL_CELLS)
