@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image cts grt route eco final
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image layout-picture cts grt route eco final
 
 # Each stage starts again from the database that the stage before saved.
 define run_synth
@@ -76,6 +76,11 @@ check-floorplan-bad:
 place-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(FLOW_REPORTS)/place_gp.png \
 	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl
+
+# The README's floorplan picture: cells by unit, macros, M7 straps and bump pads.
+layout-picture:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/layout_picture.py --odb $(FLOW_RESULTS)/6_final.odb \
+	  --bumps $(PROJECT_ROOT)/signoff/gap_recovery.bumps.toml --out $(PROJECT_ROOT)/runs/layout.png
 
 final-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/final.png IMAGE_WIRES=1 \
