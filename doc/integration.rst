@@ -482,7 +482,34 @@ given at SS or FF.
 Power grid and bumps
 --------------------
 
-The bump map that the IR drop figure assumes is produced by ``scripts/bump_sources.py``.
+The block's supply pins are its M7 straps, 0.544 um wide every 5.4 um per net, with VDD and
+VSS 2.7 um apart, over the whole core. The chip must feed them from bumps as sign-off assumes:
+a bump at a 50 um pitch per rail, landing on a 16 um square pad that meets every M7 strap of
+its rail under its footprint. The bumps lie in rows 50 um apart, starting 25 um from the die's
+lower left corner. In each row VDD and VSS alternate 25 um apart, and the next row swaps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row (y, um)
+     - VDD bump centres (x, um)
+     - VSS bump centres (x, um)
+   * - 25
+     - 25, 75, 125, 175, 225
+     - 50, 100, 150, 200
+   * - 75
+     - 50, 100, 150, 200
+     - 25, 75, 125, 175, 225
+   * - 125
+     - 25, 75, 125, 175, 225
+     - 50, 100, 150, 200
+
+``scripts/bump_sources.py`` writes the feed points of every pad (each M7 strap of the rail
+under the pad, at 1 um steps) into ``signoff/gap_recovery.bumps.toml`` from the floorplan. If
+the chip's bumps land elsewhere, run it with the chip's map, and run the drop analysis again.
+The drop inside the block adds to the chip's own drop, so the chip's budget must leave the
+block's share (see the open items for the figure of the last run).
 
 Seven-metal platform
 --------------------

@@ -708,7 +708,7 @@ each on 8.4 x 28 um.
        8.5 mA passed through about 30 M4 to M5 cuts at 11.8 ohm each; the macro grid gives
        it about 140.
    * - M6 and M7 mesh
-     - 0.416 um M6 and 0.544 um M7 straps every 5.4 um per net, 19% and 27% of their tracks
+     - 0.416 um M6 and 0.544 um M7 straps every 5.4 um per net, 20.4% and 26.6% of their tracks
      - About 3 mV of spreading from a bump. The mesh has a sheet resistance of about
        4.4 ohm a square. Fed at one point per bump (5.9 mA), the spreading to the next bump
        is about 16 mV, which was the miss of run ``signoff_first``. Fed over a 16 um pad, it is
