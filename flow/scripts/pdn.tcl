@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails on M1 and M2, straps on M5, M6 and M7, block pins on M7
-# Each VDD and VSS pair of straps blocks about 17 M6 tracks and 22 M7 tracks in every 84, under the 30% cap.
+# Each VDD and VSS pair of straps blocks about 19 M6 tracks and 22 M7 tracks in every 84, under the 30% cap.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
