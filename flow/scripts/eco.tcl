@@ -32,57 +32,66 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, setup and hold on the extracted wires, with margins that cover the
-# difference between this session's timing and sign-off's.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(GAP_ECO_SLEW_MARGIN) -cap_margin $::env(GAP_ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(GAP_ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(GAP_ECO_HOLD_MARGIN) -setup_margin 0
+# Repair setup on the extracted wires by Vt swaps, which keep every pin and wire in place.
+repair_timing -setup -setup_margin $::env(GAP_ECO_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp
 
-# Legalize new and resized cells and leave the others where they are.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+# Add cells only where slew, capacitance or hold would fail sign-off. A detailed routing pass
+# on this database with cells added for a 10% slew margin started with 2.3 million markers
+# over the whole block, so the margins here stay small.
+set slew_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_slack [sta::worst_slack_cmd "min"]
+puts "eco: $slew_misses slew and capacitance misses, worst hold slack $hold_slack"
+if {$slew_misses > 0 || $hold_slack < 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GAP_ECO_SLEW_MARGIN) -cap_margin $::env(GAP_ECO_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(GAP_ECO_HOLD_MARGIN) -setup_margin 0
 
-# Unroute every net with a new, moved or resized cell on it.
+  # Legalize the new cells and leave the others where they are.
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+}
+
+# Unroute every net with a new or moved cell on it, or a cell changed beyond its Vt.
+proc gap_base {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {[$inst getLocation] eq $location && [gap_base [[$inst getMaster] getName]] eq [gap_base $master]} {
+      continue
     }
   }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
   }
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# Route the touched nets again. Detailed routing passes over the whole block however few
-# nets changed, so it is left out when the repair changed nothing.
-global_route -end_incremental
+# Route the touched nets again.
 if {[dict size $touched] > 0} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
 }
 
-# Fill the rows and tie the new cells to the supplies.
-filler_placement $::env(FILL_CELLS)
+# Tie any new cell to the supplies.
 global_connect
 check_placement -verbose
 
