@@ -74,8 +74,6 @@ export MAX_ROUTING_LAYER = M7
 
 # timing ECO on the routed database, on extracted wires (margins in ps and percent)
 export GAP_ECO_SETUP_MARGIN = 5
-export GAP_ECO_HOLD_MARGIN = 5
-export GAP_ECO_SLEW_MARGIN = 10
 
 # GDS: the fakeram macros have no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -83,8 +83,10 @@ module ring_master (
   function automatic void check_word(word_t word);
     bit [31:0] expected;
     bit [31:0] owner;
+    // The output register takes the synchronous reset on the first edge, so a word at power-up
+    // or just after ring_rst_n falls is the register's old content and is not checked.
     if (!word.valid) begin
-      if (ring_out_valid)
+      if (ring_out_valid && !word.cut)
         fail($sformatf("ring output word %08h with no input two cycles before", ring_out_data));
       return;
     end
