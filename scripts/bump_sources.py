@@ -8,14 +8,16 @@ from pathlib import Path
 import odb
 
 PITCH_UM = 50.0
-PAD_UM = 16.0
+PAD_UM = 20.0
 STEP_UM = 1.0
 LAYER = "M7"
 
-# Bumps lie in rows 50 um apart from the die's corner. In each row the rails alternate 25 um
-# apart, and the next row swaps them, so that both rails see the same spread.
-ROW_OFFSET_UM = 25.0
-FIRST_X_UM = {"VDD": (25.0, 50.0), "VSS": (50.0, 25.0)}
+# Bumps lie in rows 50 um apart. In each row the rails alternate 25 um apart, and the next
+# row swaps them, so that both rails see the same spread. The grid is offset so that the top
+# row and a bump of each rail fall close to the heap regfiles on the north edge, which draw
+# 6 mW each and left the worst drop, in the channel between them, with rows at 25 um.
+ROW_OFFSET_UM = 33.0
+FIRST_X_UM = {"VDD": (31.0, 56.0), "VSS": (56.0, 31.0)}
 
 
 def straps(block, name, dbu):
