@@ -484,9 +484,12 @@ Power grid and bumps
 
 The block's supply pins are its M7 straps, 0.544 um wide every 5.4 um per net, with VDD and
 VSS 2.7 um apart, over the whole core. The chip must feed them from bumps as sign-off assumes:
-a bump at a 50 um pitch per rail, landing on a 16 um square pad that meets every M7 strap of
-its rail under its footprint. The bumps lie in rows 50 um apart, starting 25 um from the die's
-lower left corner. In each row VDD and VSS alternate 25 um apart, and the next row swaps them.
+a bump at a 50 um pitch per rail, landing on a 20 um square pad that meets every M7 strap of
+its rail under its footprint. The bumps lie in rows 50 um apart, the first 33 um above the
+die's lower edge. In each row VDD and VSS alternate 25 um apart, and the next row swaps them.
+The offsets put the top row and a bump of each rail close to the heap regfiles on the north
+edge, which draw the most current for their area. The pads at x = 231 um reach past the east
+edge, and only the straps of the block under them are counted.
 
 .. list-table::
    :header-rows: 1
@@ -495,15 +498,15 @@ lower left corner. In each row VDD and VSS alternate 25 um apart, and the next r
    * - Row (y, um)
      - VDD bump centres (x, um)
      - VSS bump centres (x, um)
-   * - 25
-     - 25, 75, 125, 175, 225
-     - 50, 100, 150, 200
-   * - 75
-     - 50, 100, 150, 200
-     - 25, 75, 125, 175, 225
-   * - 125
-     - 25, 75, 125, 175, 225
-     - 50, 100, 150, 200
+   * - 33
+     - 31, 81, 131, 181, 231
+     - 56, 106, 156, 206
+   * - 83
+     - 56, 106, 156, 206
+     - 31, 81, 131, 181, 231
+   * - 133
+     - 31, 81, 131, 181, 231
+     - 56, 106, 156, 206
 
 ``scripts/bump_sources.py`` writes the feed points of every pad (each M7 strap of the rail
 under the pad, at 1 um steps) into ``signoff/gap_recovery.bumps.toml`` from the floorplan. If

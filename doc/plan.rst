@@ -711,15 +711,16 @@ each on 8.4 x 28 um.
      - 0.416 um M6 and 0.544 um M7 straps every 5.4 um per net, 20.4% and 26.6% of their tracks
      - About 3 mV of spreading from a bump. The mesh has a sheet resistance of about
        4.4 ohm a square. Fed at one point per bump (5.9 mA), the spreading to the next bump
-       is about 16 mV, which was the miss of run ``signoff_first``. Fed over a 16 um pad, it is
-       about 3 mV.
+       is about 16 mV, which was the miss of run ``signoff_first``. Fed over a 20 um pad, it is
+       about 2 mV.
    * - Bumps
-     - 16 um pads at a 50 um pitch per rail, VDD and VSS alternating 25 um apart in rows
-       50 um apart
+     - 20 um pads at a 50 um pitch per rail, VDD and VSS alternating 25 um apart in rows
+       50 um apart, offset toward the heap regfiles
      - The pad meets every M7 strap of its rail under its footprint. The chip must provide
        this bump map (see the integration notes).
 
 The straps on M6 and M7 stay under the 30% limit of the statement. The flow's own estimate
 (``flow/scripts/ir_estimate.tcl``, the power analysis of OpenROAD on the last run's power per
-instance) reads about twice sign-off's drop on the same database, so it is used to compare grids
-and not as the figure.
+instance) matched sign-off's figures on the database of run ``closure_e1`` (VDD 1.71%, VSS
+2.62%), and chose the bump offsets; on the older database of run ``signoff_first`` it read
+about twice sign-off's drop, for a reason that was not found.

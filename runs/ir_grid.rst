@@ -45,5 +45,75 @@ passed through about 30 M4 to M5 cuts. The new grid takes M6 from 15.7% to 20.4%
 run ``signoff_first`` had M5 at 9.6% of its capacity. Scaled by the estimate's factor of about
 two, the new grid should read near 1.1% at sign-off; the closure run gives sign-off's figure.
 
+Bump map
+--------
+
+Run ``closure_e1`` laid out the new grid from the floorplan. Sign-off read VDD 1.71% and VSS
+2.62%, the worst at the top of the 10 um channel between the heap regfiles on the north edge
+(``gap_macro_clkbuf_3`` at 168.3, 145.8 um), 20 to 30 um from the nearest VSS bumps of the
+row at 125 um. Only 17 pins were over 14 mV. On that database and that run's power, the
+estimate gave exactly sign-off's figures, so it was used to place the bump grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - First row (um)
+     - Column shift (um)
+     - Pad (um)
+     - VDD
+     - VSS
+   * - 25
+     - 0
+     - 16
+     - 1.71%
+     - 2.62%
+   * - 25
+     - 3
+     - 16
+     - 1.91%
+     - 2.27%
+   * - 30
+     - 0
+     - 16
+     - 1.62%
+     - 2.49%
+   * - 25
+     - 0
+     - 20
+     - 1.66%
+     - 2.15%
+   * - 30
+     - 3
+     - 20
+     - 1.79%
+     - 2.02%
+   * - 30
+     - 6
+     - 20
+     - 1.64%
+     - 1.57%
+   * - 30
+     - 9
+     - 20
+     - 2.10%
+     - 1.58%
+   * - 33
+     - 3
+     - 20
+     - 1.79%
+     - 1.91%
+   * - 33
+     - 6
+     - 20
+     - 1.64%
+     - 1.40%
+
+The last row is the map that the project now states (``scripts/bump_sources.py``): rows at 33,
+83 and 133 um, VDD columns from 31 um, VSS from 56 um, 20 um pads. The offsets are a choice of
+where the chip's bump grid lands on the block, and the integration notes give them as a
+requirement. The channel between the regfiles stays the weakest spot: the M5 straps of the
+core grid that reach its rows are few, and a stronger grid there needs a new layout run.
+
 Not checked here: the grid's effect on routing and timing, which only a full run shows, and
 current density, which sign-off does not judge.
