@@ -676,6 +676,14 @@ then driven by a buffer of its own that is fed from the same net as the nearest 
 the register tree, so the macros are clocked at the depth of the flops around them.
 ``ring_clk`` has a small tree of its own.
 
+The tree builder sizes its leaf nets to Liberty's slew limit, far above the 60 ps that
+sign-off allows at a clock pin at TT. After the tree, every leaf net whose slowest clock pin
+edge is over 70 ps (estimated at SS, about 54 ps at TT) is split between its buffer and a copy
+of that buffer fed from the same net, each driving the sinks on its side. A copy at the same
+depth changes the insertion delay little, where a buffer below the leaf would add to it. The
+split leaves are mostly under the feed FIFO's entry gates, whose flops spread along the beat
+data lanes.
+
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.
 
