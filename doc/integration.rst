@@ -7,11 +7,12 @@ decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, cloc
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-Every figure below comes from run ``signoff_first`` (*First sign-off run*, and the table in
-*Runs*), unless another run is named beside it. That run laid out the frozen RTL of commit
-``5e4c822``, and left ten items open, so the block is not signed off. Since then the RTL has
-changed in the ingress read pointers (``675cde8``) and the ring node (``8e1ae74``), and the
-figures will be replaced by those of the next layout run. Figures that
+The release figures come from run ``closure_release`` (*Closure runs*, and the table in
+*Runs*), which laid out the RTL of commit ``8e1ae74`` and left two classes open, so the block is
+not signed off. The clock tree, power grid, timing and open items below are from that run. The
+pin positions, the mean arrival at the port registers, the power breakdown and the scan chain
+lengths are still those of run ``signoff_first`` on the RTL of ``5e4c822``, as named beside
+them; the outline, pin sides, layers and budgets did not change. Figures that
 rest on the macros' typical-only Liberty views are marked as estimates.
 
 Outline
@@ -36,8 +37,8 @@ The outline was fixed at RTL freeze and does not change with later layout runs.
      - 1.60:1, wider than tall
      -
    * - Utilization
-     - 54.8% after routing, without fill and taps
-     - ``signoff_first``
+     - 54.9% after routing, without fill and decap
+     - ``closure_release``
    * - Macros
      - ten, inside the core
      - ``signoff_first`` database
@@ -129,49 +130,51 @@ from an ideal edge at the clock pin to every register and macro clock pin.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 10,001
-     - 128.2
-     - 178.8
-     - 203.9
-     - 75.8
+     - 10,025
+     - 201.5
+     - 234.5
+     - 262.8
+     - 61.3
    * - ``clk``
      - TT
-     - 10,001
-     - 98.1
-     - 137.7
-     - 157.1
-     - 59.0
+     - 10,025
+     - 157.2
+     - 184.4
+     - 209.3
+     - 52.0
    * - ``clk``
      - FF
-     - 10,001
-     - 81.4
-     - 114.7
-     - 130.9
-     - 49.5
+     - 10,025
+     - 132.6
+     - 156.7
+     - 180.0
+     - 47.4
    * - ``ring_clk``
      - SS
-     - 163
-     - 62.7
-     - 64.0
-     - 65.1
-     - 2.3
+     - 164
+     - 100.9
+     - 105.3
+     - 111.8
+     - 10.9
    * - ``ring_clk``
      - TT
-     - 163
-     - 48.6
-     - 49.5
-     - 50.3
-     - 1.7
+     - 164
+     - 82.5
+     - 86.8
+     - 92.7
+     - 10.3
    * - ``ring_clk``
      - FF
-     - 163
-     - 40.8
-     - 41.5
-     - 42.1
-     - 1.4
+     - 164
+     - 72.3
+     - 76.8
+     - 82.7
+     - 10.3
 
-All figures are from ``signoff_first``. The specification allows at most 350 ps of insertion
-delay and 80 ps of skew on ``clk`` at every corner.
+These figures are from run ``closure_release``, timed on the written SPEF of each corner. The
+specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at every
+corner. The figures first given for ``signoff_first`` (203.9 ps at SS) were timed on the
+extraction held in the session and read about 60 ps low.
 
 The port budgets below count from the mean clock arrival at the registers next to the ports,
 not from the clock pin. Sign-off measures that arrival with the SDC's driving cell
@@ -531,9 +534,15 @@ chip's own grid has no layer above M7 to reach the block's supply straps from.
 Views
 -----
 
-The hand-off views are built from the final database by ``make views`` into ``build/views/``,
-and ``make views-check`` reads every one of them back. These two targets are being added to the
-Makefile. None of the views is committed.
+The hand-off views are built from the final database by ``make views`` into ``build/views/``
+(in ``gds/``, ``lef/``, ``lib/``, ``verilog/``, ``spef/`` and ``sdc/``), and ``make views-check``
+reads every one of them back: the LEF and Liberty into OpenROAD and OpenSTA under a small top
+that instantiates the block, and the netlist with each corner's SPEF and each mode's SDC into
+OpenSTA with every loaded net annotated and no unmatched object. ``make signoff`` builds and
+checks them, and ``make views-check-bad`` shows the read-back failing on a LEF without a pin and
+a SPEF without a net. None of the views is committed. Each timing model was written in an
+OpenROAD session of its own corner, from an SDC without driving cells on the clock, and the
+boundary SDC needs no sign-off helper.
 
 .. list-table::
    :header-rows: 1
@@ -569,66 +578,45 @@ Open items
 ----------
 
 The block is not signed off. These items of ``signoff/pending`` were open after run
-``signoff_first``, and each will be taken up in the next layout run.
+``closure_release``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 34 44
 
    * - Item
-     - Figure in ``signoff_first``
+     - Figure in ``closure_release``
      - Cause and next step
-   * - Setup, ``func`` at SS
-     - -10.3 ps on 6 of 21,437 endpoints (-28.5 ps in all)
-     - The feed FIFO's read pointer (fanout 75) to the output register, and the hold buffer's
-       free pool. Each 32-bit lane now has its own copy of the read pointer (``675cde8``), and
-       repair needs more setup margin at global routing.
    * - Hold, ``func`` and ``shift`` at FF
-     - -3.1 ps on 10 endpoints
-     - Six ``feed_tdata`` and ``fill_tdata`` pin registers, three scan shift paths and one
-       macro input. Hold repair will run with one corner a session. Until then, the feed and
-       fill inputs need at least 3.1 ps of minimum delay outside the block at FF.
-   * - Slew, ``func`` and ``shift`` at SS
-     - 2 pins up to 0.329 ns against 0.32 ns
-     - Left by repair at the limit without margin
+     - -2.4 ps on 3 of 21,482 endpoints (-6.0 ps in all)
+     - Input pin registers of ``fill_tdata`` and ``feed_tdata``, whose clock arrives about
+       27 ps after the mean arrival that the port budgets count from. The flow repaired hold
+       with both corners in one session, which mixes the reference latency. A hold margin of
+       15 ps met hold in run ``closure_e1``. Until a new run, those inputs need at least 2.4 ps
+       of minimum delay outside the block at FF.
    * - Clock pin slew at TT
-     - 144.4 ps against 60 ps on 429 of 10,152 clock pins
-     - Under the eight feed FIFO entry gates and the hold buffer's store gate. The flow SDC
-       needs a clock transition limit of 60 ps, and those branches need leaf buffers.
-   * - Static IR drop
-     - VDD 5.0% (35 mV), VSS 6.0% (42.3 mV) against 2%
-     - Worst at the heap regfiles on the north edge. The grid needs wider M6 straps, feed points
-       for the whole bump pad and bumps near the north edge. An estimate, see Power.
-   * - Routing
-     - 1 M4 spacing marker
-     - The state macro stands flush on interval macro 0. The macros need a gap of one M4 pitch.
+     - 73.6 ps against 60 ps on 52 of 10,177 clock pins
+     - Under the hold buffer's store gate and the feed FIFO entry gates. The leaf nets are
+       split at 70 ps estimated at SS after the tree, which is not enough once they are routed.
 
 Other open points:
 
-- The hand-off views and their targets are being written, and none has been built or read back
-  yet.
-- The section on the power grid and bumps is still to be written.
-- The clock skew margin is thin, 75.8 ps at SS against 80 ps (``signoff_first``).
-- In ``shift`` mode the flow's own placement check cannot time the 8,718 endpoints behind the
-  49 clock gates, because OpenSTA passes no clock edge through a gate whose test enable is held
-  high. The flow counts them instead of failing, and sign-off times them.
-- The drain rate of held packets under sustained recovery has not been measured. The drain
-  engine reads about four cycles per cell, where the plan allows two. The testbench's hold
-  stress run passes.
-- The Murphi message model drops a late feed packet at the start of range 0, where the
-  specification holds it at the head of the list. That rule is checked only by the Python
-  reference model and the testbench, and the core reset is only partly covered by the model.
+- The ECO stage repairs setup by Vt swaps only, because cells added on the routed database
+  could not be routed incrementally in reasonable time (see *Closure runs*).
+- The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
+  the 100 Gb/s rate for 65-byte frames. The benchmark frame sizes drain at one beat a cycle.
+- The bump map above must be provided by the chip; the channel between the heap regfiles is
+  the weakest spot of the grid (VDD 1.64%, VSS 1.39% in ``closure_release``).
 - ``feed_ingress`` and ``fill_ingress`` repeat about 70 lines that one shared module could
   hold. They stay as they are.
-- Run ``signoff_first`` was brought forward from ``4bfac29`` to ``1056baf`` before its clock
-  tree stage and restarted there. The stages before the tree take no file that changed.
+- Run ``closure_release`` was taken at ``3e7b6a4`` and brought forward to ``6c835cd`` before its
+  ECO stage, whose first version dropped the router's patches. The stages before the ECO take
+  no file that changed.
 - The synthesized cell count (55,065 at commit ``8e1ae74``, flat) is about 15% above the
   statement of work's estimate of 48,000 cells. No cell was added for size, and the plan gives
   the measured count by unit in its section "Sizes and margins".
-- The CI run takes about 40 minutes, against an aim of 20 minutes, mostly in synthesis and
-  placement.
 - Every timing, power and IR figure that involves the macros rests on their typical-only views
   and is an estimate.
-- DRC was judged on 77 of the 384 windows that the deck draws, and the 38,496 markers of 17
-  rules that stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced
-  the metal to the cell pins and extracted no device (``signoff_first``).
+- DRC was judged on 77 of the 384 windows that the deck draws, and the markers of 17 rules that
+  stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the metal to
+  the cell pins and extracted no device.

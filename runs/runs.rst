@@ -6,8 +6,9 @@ corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% OCV, 10% on the typi
 and 33 ps of uncertainty; before the clock tree the clocks are ideal. Up to global routing the
 figures are the flow's own, on estimated parasitics, and the hold figure is the flow's worst
 hold slack over the slow and fast corners. Every figure rests on the macros' typical-only
-views, so each is an estimate. The RTL is frozen at ``5e4c822`` (``28d586c`` and later commits
-carry the same RTL).
+views, so each is an estimate. The RTL was frozen at ``5e4c822``; two changes with a reason
+from a report or a test followed (``675cde8``, ``8e1ae74``), and the closure runs carry the RTL
+of ``8e1ae74``.
 
 .. list-table::
    :header-rows: 1
@@ -106,5 +107,35 @@ carry the same RTL).
      - not run
      - 0 of 8,704 ``shift`` endpoints left untimed (``shift_gate.rst``)
 
+   * - ``ir_grid``
+     - ``8e1ae74``
+     - grid rebuilt on the routed database of ``signoff_first`` and of ``closure_e1``, drop
+       estimated
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.64%, VSS 1.40% estimated with the chosen bump map (``ir_grid.rst``)
+   * - ``closure_e1``
+     - ``8e1ae74``
+     - GDS and sign-off, stopped before ``rtl`` ended
+     - met
+     - 0.0
+     - met at FF
+     - 0 at global routing
+     - 25,920 markers from the first ECO's write
+     - clock pin slew 89.5 ps on 50 pins; VSS drop 2.62%
+   * - ``closure_release``
+     - ``8e1ae74``
+     - GDS and full sign-off (``6c835cd``)
+     - +27.0
+     - 0.0
+     - -2.4 at FF on 3 endpoints
+     - 0 at global routing
+     - 0 router markers; deck clean in 77 of 384 windows
+     - 67,160 cells, 54.9% utilization; clock pin slew 73.6 ps on 52 pins
+
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
-rows), ``cts_first.rst`` (the clock tree rows) and ``signoff_first.rst`` (the sign-off run).
+rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
+``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs).

@@ -14,7 +14,7 @@ BACKGROUND = (250, 250, 250)
 MACRO = (70, 70, 70)
 MACRO_EDGE = (20, 20, 20)
 RAILS = {"VDD": (200, 40, 40), "VSS": (40, 70, 200)}
-PAD_UM = 16.0
+PAD_UM = 20.0
 
 # unit colors, by the instance name's first level
 UNITS = {
@@ -83,7 +83,7 @@ def read_bumps(path):
         groups = []
         for x, y in points:
             for group in groups:
-                if abs(group[0][0] - x) <= PAD_UM and abs(group[0][1] - y) <= PAD_UM:
+                if abs(group[0][0] - x) <= PAD_UM + 1 and abs(group[0][1] - y) <= PAD_UM + 1:
                     group.append((x, y))
                     break
             else:
