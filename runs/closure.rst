@@ -121,3 +121,54 @@ database reads 268.3 ps and 76.4 ps at SS.
 
 Not checked on ``closure_e1``: ``rtl``, ``goals`` and the record of figures, which were still
 running when the run was stopped.
+
+Sign-off of ``closure_release``
+-------------------------------
+
+``signoff run`` in full with ``--record`` on the final database of ``closure_release``
+(commit ``6c835cd``), beside the project's own checks, which all passed: floorplan, straps
+(M6 20.4%, M7 26.6%), SLVT (7.9%), utilization (54.9%), GDS layers, the clock tree at three
+corners, scan shift through all nine chains, the four-state simulation, the hand-off views and
+their read-back, and each check's bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``signoff_first``
+     - ``closure_release``
+   * - Setup, ``func`` at SS
+     - -10.3 ps on 6 endpoints
+     - +27.0 ps
+   * - Hold at FF, both modes
+     - -3.1 ps on 10 endpoints
+     - -2.4 ps on 3 endpoints
+   * - Data slew at SS
+     - 2 pins over 0.32 ns
+     - met
+   * - Clock pin slew at TT
+     - 144.4 ps on 429 pins
+     - 73.6 ps on 52 pins
+   * - Static IR drop
+     - VDD 5.0%, VSS 6.0%
+     - VDD 1.64%, VSS 1.39%
+   * - Clock tree at SS (written SPEF)
+     - 268.3 ps insertion, 76.4 ps skew
+     - 262.8 ps insertion, 61.3 ps skew
+   * - Routing
+     - 1 marker
+     - none
+   * - Detailed routing
+     - 64 passes, 67 minutes
+     - 6 passes, 73 minutes
+
+The three hold endpoints are input pin registers of ``fill_tdata`` and ``feed_tdata``
+(``fill_tdata[94]`` worst), as in ``signoff_first``. Their clock arrives about 27 ps after the
+mean arrival that the port budget counts from. The flow's repair at the tree and global
+routing read them with both corners in one session, where the reference latency mixes the
+corners, and the ECO session read +0.02 ps; a session with the fast corner alone reads -4 ps,
+as sign-off does within 2 ps. A hold margin of 15 ps met them in ``closure_e1``, and 10 ps did
+not. The clock pins over 60 ps lie under the hold buffer's store gate (``store_data[22]``
+worst) and the feed FIFO entry gates; the leaf split worked on estimated wires at SS and
+routed wires read slower.
