@@ -18,7 +18,9 @@ rest on the macros' typical-only Liberty views are marked as estimates.
 Outline
 -------
 
-The outline was fixed at RTL freeze and does not change with later layout runs.
+The outline was frozen at RTL freeze, but the floorplan still sizes the die from the synthesized
+area, so run ``closure_release`` came out 0.5% larger (see the open items). Plan for the frozen
+figure: the next run gives the die and core as fixed figures.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +30,11 @@ The outline was fixed at RTL freeze and does not change with later layout runs.
      - Value
      - Source
    * - Die
-     - 237.589 x 150.113 um (35,665 um\ :sup:`2`)
-     - ``signoff_first`` database
+     - 238.144 x 150.460 um (35,831 um\ :sup:`2`); frozen at 237.589 x 150.113 um (35,665 um\ :sup:`2`)
+     - ``closure_release`` database; the frozen figure from ``signoff_first``
    * - Core
-     - 233.226 x 145.530 um, 2.16 um inside the die on every side
-     - ``signoff_first`` database
+     - 2.16 um inside the die on every side, 1.60:1
+     - ``closure_release`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
@@ -601,6 +603,9 @@ The block is not signed off. These items of ``signoff/pending`` were open after 
 
 Other open points:
 
+- The die of ``closure_release`` is 35,831 um\ :sup:`2` against the frozen 35,700 um\ :sup:`2`
+  goal, because the floorplan sizes it from the synthesized area at 50% utilization and the RTL
+  grew by 614 cells after freeze. The flow must give the frozen die and core as fixed figures.
 - The ECO stage repairs setup by Vt swaps only, because cells added on the routed database
   could not be routed incrementally in reasonable time (see *Closure runs*).
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below

@@ -172,3 +172,11 @@ as sign-off does within 2 ps. A hold margin of 15 ps met them in ``closure_e1``,
 not. The clock pins over 60 ps lie under the hold buffer's store gate (``store_data[22]``
 worst) and the feed FIFO entry gates; the leaf split worked on estimated wires at SS and
 routed wires read slower.
+
+The verdict was ``SIGNOFF FAIL``: 24 checks passed, ``slack`` and ``clocks`` were open on the
+rows above, and ``goals`` failed on the die area, 35,831 um\ :sup:`2` against the 35,700 of
+the outline frozen at RTL freeze. The floorplan sized the die from the synthesized area at 50%
+utilization (``CORE_UTILIZATION``), and the two RTL changes after freeze grew the synthesized
+netlist from 54,451 to 55,065 cells, so the die grew from 237.6 x 150.1 um to 238.1 x 150.5 um.
+That was not seen before the run. The next run must give the frozen die and core as fixed
+figures; the item now stands in ``signoff/pending``. ``rtl`` took 73 minutes of the 86.

@@ -134,7 +134,7 @@ of ``8e1ae74``.
      - -2.4 at FF on 3 endpoints
      - 0 at global routing
      - 0 router markers; deck clean in 77 of 384 windows
-     - 67,160 cells, 54.9% utilization; clock pin slew 73.6 ps on 52 pins
+     - 67,160 cells, 54.9% utilization; clock pin slew 73.6 ps on 52 pins; die 35,831 um\ :sup:`2` over the frozen 35,700
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
