@@ -654,6 +654,14 @@ The RTL is frozen at commit ``5e4c822``, whose synthesized netlist has 54,451 ce
 from it and is fixed. A later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed with that reason in ``runs/runs.rst``.
 
+The flow takes the frozen outline as fixed figures: a die of 237.589 x 150.113 um
+(35,665 um\ :sup:`2`) and a core 2.16 um (eight rows) inside it on each side, in which the
+floorplan lays 539 rows of 4,319 sites (233.2 x 145.5 um, 33,941 um\ :sup:`2`). Until run
+``closure_release`` the flow sized the core from the synthesized area at 50% utilization, so
+that the later RTL changes (55,065 cells) grew the die to 238.1 x 150.5 um, over the outline
+that the specification freezes. ``make check-floorplan`` fails when the settings name a
+utilization in place of the frozen figures, or when the die is over 35,700 um\ :sup:`2`.
+
 Floorplan and clocking
 ----------------------
 
@@ -678,11 +686,52 @@ the register tree, so the macros are clocked at the depth of the flops around th
 
 The tree builder sizes its leaf nets to Liberty's slew limit, far above the 60 ps that
 sign-off allows at a clock pin at TT. After the tree, every leaf net whose slowest clock pin
-edge is over 70 ps (estimated at SS, about 54 ps at TT) is split between its buffer and a copy
-of that buffer fed from the same net, each driving the sinks on its side. A copy at the same
-depth changes the insertion delay little, where a buffer below the leaf would add to it. The
-split leaves are mostly under the feed FIFO's entry gates, whose flops spread along the beat
-data lanes.
+edge is over 70 ps (estimated at SS, about 54 ps at TT), or whose sinks spread over more than
+35 um (half perimeter of their box), is split between its buffer and a copy of that buffer fed
+from the same net, each driving the sinks on its side and standing in their middle. A copy at
+the same depth changes the insertion delay little, where a buffer below the leaf would add to
+it. The split leaves are mostly under the feed FIFO's entry gates and the hold buffer's store
+gate, whose few flops a leaf spread along the beat data lanes.
+
+The spread rule comes from run ``closure_release``, which split on the estimate alone. Its
+routed clock pin slew at TT (sign-off's extraction) against the spread of each of its 1,079
+leaf nets (half perimeter of the box around the net's pins, driver included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink spread
+     - Leaf nets
+     - Worst slew at TT
+     - Nets over 50 ps
+   * - under 20 um
+     - 832
+     - 21.5 ps
+     - 0
+   * - 20 to 30 um
+     - 105
+     - 36.7 ps
+     - 0
+   * - 30 to 40 um
+     - 43
+     - 44.0 ps
+     - 0
+   * - 40 to 50 um
+     - 44
+     - 53.0 ps
+     - 1
+   * - 50 to 60 um
+     - 21
+     - 73.6 ps
+     - 2
+   * - 60 um and more
+     - 34
+     - 73.0 ps
+     - 15
+
+The estimate after the tree put the worst of them, 73.6 ps routed at TT on a 58 um leaf of the
+store gate, at 48.6 ps at SS: on long leaf nets the estimate reads about 1.5 times short, so
+the spread, not the estimate, decides there.
 
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.

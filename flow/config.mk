@@ -35,9 +35,12 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # floorplan
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2.16
+# The outline frozen at RTL freeze (commit 5e4c822: 54,451 cells at 50% utilization, 1.6:1),
+# given as fixed figures so that later RTL changes cannot move the die: 237.589 x 150.113 um
+# (35,665 um2 against the 35,700 um2 goal), with the core 2.16 um (eight rows) inside the die
+# on each side. Rows snap to the core: 539 rows of 0.27 um.
+export DIE_AREA = 0 0 237.589 150.113
+export CORE_AREA = 2.16 2.16 235.429 147.953
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -58,8 +61,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the tree within its 350 ps insertion cap, and the clock gates,
 # which the tree builder clusters like macros, stay in clusters of 50 um or less.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -macro_clustering_max_diameter 50
-# Leaf nets whose clock pin edge is over 70 ps at SS (about 54 ps at TT) are split.
+# Leaf nets whose clock pin edge is over 70 ps at SS (about 54 ps at TT) are split, and so are
+# leaf nets whose sinks spread over more than 35 um: in run closure_release the routed slew at TT
+# stayed under 45 ps on every leaf net spread over less than 40 um and reached 73.6 ps on one
+# of 58 um, which the estimate after the tree put at 48.6 ps at SS.
 export GAP_LEAF_SLEW_PS = 70
+export GAP_LEAF_SPAN_UM = 35
 # Detailed routing took 21 ps of setup back from global routing in the first full run, and
 # sign-off's hold at FF was 8 ps under the flow's, so the margins cover both. A hold margin
 # of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.

@@ -11,6 +11,10 @@ REMOVED_LAYERS = ["M8", "M9", "V7", "V8", "V9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 TOLERANCE_UM = 0.5
 MAX_PLACED_UTILIZATION = 70.0
+# outline frozen at RTL freeze, given to the flow as fixed figures
+FROZEN_DIE_AREA = "0 0 237.589 150.113"
+FROZEN_CORE_AREA = "2.16 2.16 235.429 147.953"
+MAX_DIE_AREA_UM2 = 35700.0
 MAX_STRAP_SHARE = 30.0
 MAX_SLVT_SHARE = 32.0
 PHYSICAL = re.compile(r"^(FILLER|DECAP)")
@@ -104,7 +108,13 @@ def check_outline(block, synth_block, settings, dbu):
     width, height = microns(core.dx(), dbu), microns(core.dy(), dbu)
     ratio = width / height
     report(abs(ratio - 1.6) <= 0.05, f"core {width:.1f} x {height:.1f} um, {ratio:.2f}:1 (about 1.6:1)")
-    report(setting(settings, "CORE_UTILIZATION") == "50", f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}")
+    report(setting(settings, "DIE_AREA") == FROZEN_DIE_AREA, f"DIE_AREA is {settings.get('DIE_AREA')} (frozen {FROZEN_DIE_AREA})")
+    report(setting(settings, "CORE_AREA") == FROZEN_CORE_AREA, f"CORE_AREA is {settings.get('CORE_AREA')} (frozen {FROZEN_CORE_AREA})")
+    report("CORE_UTILIZATION" not in settings, "CORE_UTILIZATION is not set, so the outline does not follow the netlist")
+    die = block.getDieArea()
+    die_area = microns(die.dx(), dbu) * microns(die.dy(), dbu)
+    report(die_area <= MAX_DIE_AREA_UM2,
+           f"die {microns(die.dx(), dbu):.3f} x {microns(die.dy(), dbu):.3f} um, {die_area:.0f} um2 (at most {MAX_DIE_AREA_UM2:.0f})")
 
     def area(insts, macros):
         return sum(microns(inst.getMaster().getWidth(), dbu) * microns(inst.getMaster().getHeight(), dbu)

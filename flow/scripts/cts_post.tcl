@@ -121,6 +121,31 @@ estimate_parasitics -placement
 # leaves to Liberty's slew limit, far above the 60 ps clock pin limit at TT, and a copy at the
 # same depth keeps the insertion delay where a buffer below the leaf would add to it.
 set leaf_slew_limit $::env(GAP_LEAF_SLEW_PS)
+# The estimate reads short on long leaf nets: in run closure_release the routed clock pin slew
+# at TT was over 60 ps only on leaf nets whose sinks spread over 58 to 78 um, each under the
+# 70 ps estimated at SS. Leaf nets spread wider than this are split whatever their estimate.
+set leaf_span_limit $::env(GAP_LEAF_SPAN_UM)
+
+# Half perimeter of the box around a net's sinks, in um.
+proc gap_sink_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [gap_center [$iterm getInst]] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+}
 
 proc gap_worst_sink_slew {net} {
   set worst 0.0
@@ -174,6 +199,15 @@ proc gap_split_leaf {buffer index} {
   set count [expr {[llength $sorted] - $half}]
   $copy setLocation [expr {round($sumX / $count)}] [expr {round($sumY / $count)}]
   $copy setPlacementStatus PLACED
+  # The buffer moves to the middle of the half that it keeps, as the copy stands in its own.
+  set sumX 0
+  set sumY 0
+  foreach sink [lrange $sorted 0 [expr {$half - 1}]] {
+    lassign $sink iterm x y
+    set sumX [expr {$sumX + $x}]
+    set sumY [expr {$sumY + $y}]
+  }
+  $buffer setLocation [expr {round($sumX / $half)}] [expr {round($sumY / $half)}]
   return [expr {[llength $sorted]}]
 }
 
@@ -192,18 +226,19 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set slew [gap_worst_sink_slew $net]
-    if {$slew > $leaf_slew_limit} {
-      lappend over [list [$driver getInst] $slew]
+    set span [gap_sink_span $net]
+    if {$slew > $leaf_slew_limit || $span > $leaf_span_limit} {
+      lappend over [list [$driver getInst] $slew $span]
     }
   }
-  puts "cts_post: round $round, [llength $over] leaf nets with a clock pin edge over $leaf_slew_limit ps"
+  puts "cts_post: round $round, [llength $over] leaf nets with a clock pin edge over $leaf_slew_limit ps or sinks over $leaf_span_limit um apart"
   if {[llength $over] == 0} {
     break
   }
   foreach entry $over {
-    lassign $entry buffer slew
+    lassign $entry buffer slew span
     set sinks [gap_split_leaf $buffer $split]
-    puts [format "cts_post: split %s (%d sinks, %.1f ps)" [$buffer getName] $sinks $slew]
+    puts [format "cts_post: split %s (%d sinks, %.1f ps, %.1f um)" [$buffer getName] $sinks $slew $span]
     incr split
   }
   estimate_parasitics -placement
