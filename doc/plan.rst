@@ -686,9 +686,10 @@ the register tree, so the macros are clocked at the depth of the flops around th
 
 The tree builder sizes its leaf nets to Liberty's slew limit, far above the 60 ps that
 sign-off allows at a clock pin at TT. After the tree, every leaf net whose slowest clock pin
-edge is over 70 ps (estimated at SS, about 54 ps at TT), or whose sinks spread over more than
-35 um (half perimeter of their box), is split between its buffer and a copy of that buffer fed
-from the same net, each driving the sinks on its side and standing in their middle. A copy at
+edge is over 70 ps (estimated at SS, about 54 ps at TT) is split between its buffer and a copy
+of that buffer fed from the same net, each driving the sinks on its side and standing in their
+middle. A leaf net of five sinks or more whose sinks spread over more than 45 um (half
+perimeter of their box) is split once in the same way, whatever its estimate. A copy at
 the same depth changes the insertion delay little, where a buffer below the leaf would add to
 it. The split leaves are mostly under the feed FIFO's entry gates and the hold buffer's store
 gate, whose few flops a leaf spread along the beat data lanes.
@@ -731,7 +732,12 @@ leaf nets (half perimeter of the box around the net's pins, driver included):
 
 The estimate after the tree put the worst of them, 73.6 ps routed at TT on a 58 um leaf of the
 store gate, at 48.6 ps at SS: on long leaf nets the estimate reads about 1.5 times short, so
-the spread, not the estimate, decides there.
+the spread, not the estimate, decides there. No leaf net of four sinks or fewer was over 43 ps
+however far it spread. A first rule that split every leaf spread over 35 um, again in each
+round, split 434 nets down to single sinks at the clock tree stage of a trial on the
+``closure_release`` placement; the nets above the leaves then stretched to reach them and the
+latest estimated clock arrival rose from 292 to 413 ps, over the 350 ps cap, so the rule was
+narrowed to five sinks, 45 um and one split before any run went on.
 
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.

@@ -61,12 +61,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SLVT buffers keep the tree within its 350 ps insertion cap, and the clock gates,
 # which the tree builder clusters like macros, stay in clusters of 50 um or less.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -macro_clustering_max_diameter 50
-# Leaf nets whose clock pin edge is over 70 ps at SS (about 54 ps at TT) are split, and so are
-# leaf nets whose sinks spread over more than 35 um: in run closure_release the routed slew at TT
-# stayed under 45 ps on every leaf net spread over less than 40 um and reached 73.6 ps on one
-# of 58 um, which the estimate after the tree put at 48.6 ps at SS.
+# Leaf nets whose clock pin edge is over 70 ps at SS (about 54 ps at TT) are split, and so,
+# once, are leaf nets of five sinks or more spread over more than 45 um: in run closure_release
+# the routed slew at TT stayed at 53 ps or less on every leaf net spread over less than 45 um and
+# reached 73.6 ps on one of 58 um, which the estimate after the tree put at 48.6 ps at SS.
 export GAP_LEAF_SLEW_PS = 70
-export GAP_LEAF_SPAN_UM = 35
+export GAP_LEAF_SPAN_UM = 45
 # Detailed routing took 21 ps of setup back from global routing in the first full run, and
 # sign-off's hold at FF was 8 ps under the flow's, so the margins cover both. A hold margin
 # of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.

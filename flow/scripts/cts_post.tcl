@@ -122,9 +122,13 @@ estimate_parasitics -placement
 # same depth keeps the insertion delay where a buffer below the leaf would add to it.
 set leaf_slew_limit $::env(GAP_LEAF_SLEW_PS)
 # The estimate reads short on long leaf nets: in run closure_release the routed clock pin slew
-# at TT was over 60 ps only on leaf nets whose sinks spread over 58 to 78 um, each under the
-# 70 ps estimated at SS. Leaf nets spread wider than this are split whatever their estimate.
+# at TT was over 60 ps only on leaf nets of 6 to 9 sinks spread over 58 to 78 um, each under the
+# 70 ps estimated at SS, and no leaf of 4 sinks or fewer was over 43 ps however far it spread.
+# Leaf nets of 5 sinks or more spread wider than this are split once, in the first round,
+# whatever their estimate. Splitting again, down to single sinks, stretched the nets above the
+# leaves and raised the latest estimated arrival from 292 to 413 ps.
 set leaf_span_limit $::env(GAP_LEAF_SPAN_UM)
+set leaf_span_sinks 5
 
 # Half perimeter of the box around a net's sinks, in um.
 proc gap_sink_span {net} {
@@ -227,11 +231,13 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set slew [gap_worst_sink_slew $net]
     set span [gap_sink_span $net]
-    if {$slew > $leaf_slew_limit || $span > $leaf_span_limit} {
+    set sinks [expr {[llength [$net getITerms]] - 1}]
+    set spread [expr {$round == 0 && $sinks >= $leaf_span_sinks && $span > $leaf_span_limit}]
+    if {$slew > $leaf_slew_limit || $spread} {
       lappend over [list [$driver getInst] $slew $span]
     }
   }
-  puts "cts_post: round $round, [llength $over] leaf nets with a clock pin edge over $leaf_slew_limit ps or sinks over $leaf_span_limit um apart"
+  puts "cts_post: round $round, [llength $over] leaf nets with a clock pin edge over $leaf_slew_limit ps, or of $leaf_span_sinks sinks or more over $leaf_span_limit um apart (first round)"
   if {[llength $over] == 0} {
     break
   }
