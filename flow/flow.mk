@@ -67,11 +67,17 @@ check-floorplan:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
 	  --odb $(FLOORPLAN_ODB) --synth-odb $(FLOW_RESULTS)/1_synth.odb --config $(PROJECT_ROOT)/flow/config.mk
 
-# Routing on M9 must fail the same check.
+# Routing on M9, or a core sized from the netlist in place of the frozen outline, must fail the
+# same check, each on its own line.
 check-floorplan-bad:
 	! openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
 	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(PROJECT_ROOT)/flow/config.mk \
-	  --config $(PROJECT_ROOT)/tests/cases/max_routing_layer_m9.mk
+	  --config $(PROJECT_ROOT)/tests/cases/max_routing_layer_m9.mk > $(FLOW_REPORTS)/check_floorplan_bad_m9.txt
+	grep -q '^check_floorplan: FAIL MAX_ROUTING_LAYER is M9' $(FLOW_REPORTS)/check_floorplan_bad_m9.txt
+	! openroad -python -exit $(PROJECT_ROOT)/scripts/check_floorplan.py --require-chains \
+	  --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(PROJECT_ROOT)/flow/config.mk \
+	  --config $(PROJECT_ROOT)/tests/cases/core_utilization.mk > $(FLOW_REPORTS)/check_floorplan_bad_outline.txt
+	grep -q '^check_floorplan: FAIL CORE_UTILIZATION is 50 ' $(FLOW_REPORTS)/check_floorplan_bad_outline.txt
 
 place-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(FLOW_REPORTS)/place_gp.png \

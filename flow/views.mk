@@ -161,3 +161,8 @@ views-check-bad-spef:
 	@grep -Eq 'FAIL 1 loaded drivers without parasitics feed_tvalid' $(VIEWS_BAD)/spef.out \
 	  || { echo "views-check-bad-spef: failed, but not on the missing net"; exit 1; }
 	@echo "views-check-bad-spef: the missing net was caught"
+
+# figures quoted by doc/integration.rst, from the finished build
+.PHONY: integration-figures
+integration-figures:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/integration_figures.py --build $(PROJECT_ROOT)/build

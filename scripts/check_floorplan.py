@@ -110,7 +110,8 @@ def check_outline(block, synth_block, settings, dbu):
     report(abs(ratio - 1.6) <= 0.05, f"core {width:.1f} x {height:.1f} um, {ratio:.2f}:1 (about 1.6:1)")
     report(setting(settings, "DIE_AREA") == FROZEN_DIE_AREA, f"DIE_AREA is {settings.get('DIE_AREA')} (frozen {FROZEN_DIE_AREA})")
     report(setting(settings, "CORE_AREA") == FROZEN_CORE_AREA, f"CORE_AREA is {settings.get('CORE_AREA')} (frozen {FROZEN_CORE_AREA})")
-    report("CORE_UTILIZATION" not in settings, "CORE_UTILIZATION is not set, so the outline does not follow the netlist")
+    report("CORE_UTILIZATION" not in settings,
+           f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION', 'not set')} (the frozen outline takes none)")
     die = block.getDieArea()
     die_area = microns(die.dx(), dbu) * microns(die.dy(), dbu)
     report(die_area <= MAX_DIE_AREA_UM2,
