@@ -127,8 +127,27 @@ set leaf_slew_limit $::env(GAP_LEAF_SLEW_PS)
 # Leaf nets of 5 sinks or more spread wider than this are split once, in the first round,
 # whatever their estimate. Splitting again, down to single sinks, stretched the nets above the
 # leaves and raised the latest estimated arrival from 292 to 413 ps.
+# Both rules split leaf nets only: sign-off's clock pin slew is that of register and macro clock
+# pins, and a net inside the tree that is split moves the buffers below it. In run release_1_0,
+# 36 of the 90 nets that the rules split drove buffers (copies were split again in later
+# rounds), and the clock skew at SS rose from 61.3 to 104.4 ps, latest under the feed FIFO's
+# entry 0 gate.
 set leaf_span_limit $::env(GAP_LEAF_SPAN_UM)
 set leaf_span_sinks 5
+
+# A leaf net drives no clock buffer, clock inverter or clock gate.
+proc gap_is_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[gap_is_buffer $master] || [regexp {^(ICG|CKINV)} [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # Half perimeter of the box around a net's sinks, in um.
 proc gap_sink_span {net} {
@@ -226,7 +245,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {$driver eq "NULL" || ![gap_is_buffer [[$driver getInst] getMaster]]} {
       continue
     }
-    if {[llength [$net getITerms]] < 4} {
+    if {[llength [$net getITerms]] < 4 || ![gap_is_leaf_net $net]} {
       continue
     }
     set slew [gap_worst_sink_slew $net]
