@@ -81,6 +81,9 @@ export MAX_ROUTING_LAYER = M7
 
 # timing ECO on the routed database, on extracted wires (margins in ps and percent)
 export GAP_ECO_SETUP_MARGIN = 5
+# Hold margin of the repair on the routed database. The slew and capacitance margins are
+# SLEW_MARGIN and CAP_MARGIN.
+export GAP_ECO_HOLD_MARGIN = 5
 
 # GDS: the fakeram macros have no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -98,7 +98,8 @@ RUN_CTS = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 RUN_GRT = $(ORFS) do-5_1_grt
 RUN_ROUTE = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 RUN_ECO = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-          $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
+          $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply && \
+          $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
 RUN_FINAL = $(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 cts $(FLOW_RESULTS)/4_cts.odb: | $(FLOW_RESULTS)/3_3_place_gp.odb platform

@@ -24,5 +24,5 @@ close $swaps
 puts "eco_apply: $count cells swapped"
 
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_apply.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_apply.sdc
