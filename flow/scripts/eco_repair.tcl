@@ -68,9 +68,23 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Unroute every net with a new, moved or resized cell on it.
+# Unroute every net with a new, moved or resized cell on it, and the nets of the cells that abut
+# such a cell in its row, whose pin access the new cell can take away.
+proc gap_unroute_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $::gap_touched [$net getName]]} {
+      dict set ::gap_touched [$net getName] $net
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
 set added 0
-set touched [dict create]
+set changed {}
+set ::gap_touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -78,25 +92,55 @@ foreach inst [$block getInsts] {
     incr added
   }
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    lappend changed $inst
+    gap_unroute_inst $inst
+  }
+}
+set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+set neighbours 0
+set all [$block getInsts]
+foreach inst $changed {
+  set box [$inst getBBox]
+  foreach other $all {
+    if {[[$other getMaster] getType] ne "CORE" || [$other getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set near [$other getBBox]
+    if {[$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]
+        && [$near xMin] <= [$box xMax] + $reach && [$near xMax] >= [$box xMin] - $reach} {
+      gap_unroute_inst $other
+      incr neighbours
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco_repair: $added cells added, [dict size $touched] nets to route again"
+puts "eco_repair: $added cells added, [llength $changed] cells new or moved, $neighbours beside\
+      them; [dict size $::gap_touched] nets to route again"
 
 global_route -end_incremental
-# The routing layers are those that the floorplan set in the database.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt -verbose 1
+
+# Detailed routing stops with DRT-1231 on a pin left without an access point, also on a net
+# that was not touched. Each such net is unrouted too, and routing runs again.
+set drc_report $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  # The routing layers are those that the floorplan set in the database.
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "eco_repair: detailed routing failed in attempt $attempt: $message"
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco_repair: no instance for the pin $pin that DRT-1231 names"
+  }
+  puts "eco_repair: attempt $attempt stopped on $pin without an access point; its nets are\
+        unrouted and routing runs again"
+  gap_unroute_inst $inst
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
