@@ -7,20 +7,19 @@ decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, cloc
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-The release figures come from run ``closure_release`` (*Closure runs*, and the table in
-*Runs*), which laid out the RTL of commit ``8e1ae74`` and left two classes open, so the block is
-not signed off. The clock tree, power grid, timing and open items below are from that run. The
-pin positions, the mean arrival at the port registers, the power breakdown and the scan chain
-lengths are still those of run ``signoff_first`` on the RTL of ``5e4c822``, as named beside
-them; the outline, pin sides, layers and budgets did not change. Figures that
-rest on the macros' typical-only Liberty views are marked as estimates.
+The release figures come from run ``release_1_0`` (*Closure runs*, and the table in *Runs*),
+one ``make signoff`` of release 1.0 (commit ``44879ce``, RTL of ``8e1ae74``). That run left
+data slew, hold at FF, clock pin slew and clock skew open, so the block is not signed off. The
+outline, pins, clock tree, port arrivals, scan chains, power and open items below are from
+that run unless another run is named. Figures that rest on the macros' typical-only Liberty
+views are marked as estimates.
 
 Outline
 -------
 
-The outline was frozen at RTL freeze, but the floorplan still sizes the die from the synthesized
-area, so run ``closure_release`` came out 0.5% larger (see the open items). Plan for the frozen
-figure: the next run gives the die and core as fixed figures.
+The outline was frozen at RTL freeze, and the flow gives the die and core as fixed figures
+(``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk``), so every layout run has the same
+outline; ``make check-floorplan`` fails if the flow sizes the core from the netlist instead.
 
 .. list-table::
    :header-rows: 1
@@ -30,23 +29,24 @@ figure: the next run gives the die and core as fixed figures.
      - Value
      - Source
    * - Die
-     - 238.144 x 150.460 um (35,831 um\ :sup:`2`); frozen at 237.589 x 150.113 um (35,665 um\ :sup:`2`)
-     - ``closure_release`` database; the frozen figure from ``signoff_first``
+     - 237.589 x 150.113 um (35,665 um\ :sup:`2`), the outline frozen at RTL freeze
+     - ``release_1_0`` database
    * - Core
-     - 2.16 um inside the die on every side, 1.60:1
-     - ``closure_release`` database
+     - 233.226 x 145.530 um, 2.16 um inside the die on the west and south, 2.20 um on the east
+       and 2.42 um on the north (the rows end on the site grid)
+     - ``release_1_0`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
    * - Utilization
-     - 54.9% after routing, without fill and decap
-     - ``closure_release``
+     - 55.7% after routing, without fill and decap
+     - ``release_1_0``
    * - Macros
      - ten, inside the core
-     - ``signoff_first`` database
+     - ``release_1_0`` database
    * - Metal
      - M1 to M7, nothing on M8, M9, V7, V8 or V9
-     - ``signoff_first``, ``make check-gds``
+     - ``release_1_0``, ``make check-gds``
 
 The block is a rectangle. Signals are routed on M2 to M7 and the power grid
 uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
@@ -70,7 +70,7 @@ perpendicular to the edge.
      - Ports
      - Layer
      - Region (um along the edge)
-     - Placed in ``signoff_first`` (um)
+     - Placed in ``release_1_0`` (um)
    * - west
      - ``feed_*`` (147 pins)
      - M4
@@ -85,12 +85,12 @@ perpendicular to the edge.
      - ``clk``, ``rst_n``
      - M5
      - x 116.794 to 120.794
-     - ``rst_n`` at x 116.84, ``clk`` at x 120.78
+     - ``clk`` at x 120.68, ``rst_n`` at x 120.78
    * - north
      - ``fill_*`` (147 pins)
      - M5
      - x 15.000 to 114.794
-     - x 78.73 to 114.73
+     - x 98.70 to 114.73
    * - north
      - ``rewind_*``, ``snap_*`` (100 pins)
      - M5
@@ -133,54 +133,56 @@ from an ideal edge at the clock pin to every register and macro clock pin.
    * - ``clk``
      - SS
      - 10,025
-     - 201.5
-     - 234.5
-     - 262.8
-     - 61.3
+     - 221.3
+     - 253.1
+     - 325.7
+     - **104.4**
    * - ``clk``
      - TT
      - 10,025
-     - 157.2
-     - 184.4
-     - 209.3
-     - 52.0
+     - 174.7
+     - 197.7
+     - 255.0
+     - **80.2**
    * - ``clk``
      - FF
      - 10,025
-     - 132.6
-     - 156.7
-     - 180.0
-     - 47.4
+     - 145.3
+     - 167.2
+     - 216.8
+     - 71.4
    * - ``ring_clk``
      - SS
      - 164
-     - 100.9
-     - 105.3
-     - 111.8
+     - 73.3
+     - 79.0
+     - 84.2
      - 10.9
    * - ``ring_clk``
      - TT
      - 164
-     - 82.5
-     - 86.8
-     - 92.7
-     - 10.3
+     - 58.0
+     - 63.4
+     - 68.0
+     - 10.0
    * - ``ring_clk``
      - FF
      - 164
-     - 72.3
-     - 76.8
-     - 82.7
-     - 10.3
+     - 49.4
+     - 55.0
+     - 59.6
+     - 10.2
 
-These figures are from run ``closure_release``, timed on the written SPEF of each corner. The
+These figures are from run ``release_1_0``, timed on the written SPEF of each corner. The
 specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at every
-corner. The figures first given for ``signoff_first`` (203.9 ps at SS) were timed on the
+corner; the skew at SS and TT is over it (see the open items). The latest sinks lie under the
+feed FIFO's entry 0 gate (274.1 to 325.7 ps at SS). Run ``closure_release`` read 262.8 ps and
+61.3 ps at SS. The figures first given for ``signoff_first`` (203.9 ps at SS) were timed on the
 extraction held in the session and read about 60 ps low.
 
 The port budgets below count from the mean clock arrival at the registers next to the ports,
 not from the clock pin. Sign-off measures that arrival with the SDC's driving cell
-(``BUFx4_ASAP7_75t_L``) on the clock pin, over the 791 port registers of ``clk`` and the 68 of
+(``BUFx4_ASAP7_75t_L``) on the clock pin, over the 792 port registers of ``clk`` and the 67 of
 ``ring_clk``.
 
 .. list-table::
@@ -194,36 +196,36 @@ not from the clock pin. Sign-off measures that arrival with the SDC's driving ce
      - Allowed (ps)
    * - ``clk``
      - SS
-     - 257.9
-     - 23.6
+     - 271.6
+     - 22.4
      - 55.6
    * - ``clk``
      - TT
-     - 198.6
-     - 17.4
+     - 208.6
+     - 18.3
      - 55.6
    * - ``clk``
      - FF
-     - 166.0
-     - 14.1
+     - 174.0
+     - 17.0
      - 55.6
    * - ``ring_clk``
      - SS
-     - 88.4
+     - 89.7
      - 5.4
      - 500
    * - ``ring_clk``
      - TT
-     - 69.1
-     - 5.4
+     - 70.2
+     - 5.0
      - 500
    * - ``ring_clk``
      - FF
-     - 58.5
-     - 5.5
+     - 59.4
+     - 5.3
      - 500
 
-All figures are from ``signoff_first``. To keep the port budgets, the registers of the A/B
+All figures are from ``release_1_0``. To keep the port budgets, the registers of the A/B
 arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
 same time as the block's port registers do, which is the mean arrival in this table after the
 edge at the block's ``clk`` pin.
@@ -357,7 +359,7 @@ ring nodes must run on the same ``ring_clk``.
 Test mode and scan chains
 -------------------------
 
-Every flop but the four reset-synchronizer flops is a scan flop, 10,148 in all. The chains are
+Every flop but the four reset-synchronizer flops is a scan flop, 10,173 in all. The chains are
 stitched after global placement by ``flow/scripts/scan_stitch.tcl``, in strips of equal count
 from west to east, so their lengths and their ending flops can change with each layout run. The
 flow swaps the flops for scan flops after synthesis, so the synthesized netlist has no chains.
@@ -373,51 +375,51 @@ flow swaps the flops for scan flops after synthesis, so the synthesized netlist 
      - Shift test
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 1,248
-     - as shifted in
+     - 1,251
+     - inverted
      - passed
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 1,248
-     - as shifted in
+     - 1,251
+     - inverted
      - passed
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
-     - 1,249
-     - inverted
+     - 1,252
+     - as shifted in
      - passed
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 1,248
-     - as shifted in
+     - 1,251
+     - inverted
      - passed
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - 1,248
-     - as shifted in
+     - 1,251
+     - inverted
      - passed
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk``
-     - 1,249
-     - inverted
+     - 1,252
+     - as shifted in
      - passed
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 1,248
-     - as shifted in
+     - 1,251
+     - inverted
      - passed
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
-     - 1,249
-     - inverted
+     - 1,252
+     - as shifted in
      - passed
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
-     - 161
-     - inverted
+     - 162
+     - as shifted in
      - passed
 
-All figures are from ``signoff_first``. The shift test is ``scripts/scan_shift_sim.py`` (``make
+All figures are from ``release_1_0``. The shift test is ``scripts/scan_shift_sim.py`` (``make
 scan-sim``), which writes the netlist of a database, shifts a pattern through every chain and
 compares what comes out. Your test pattern generator should read the chain order and polarity
 from the netlist of the layout that you place, not from this table.
@@ -460,25 +462,25 @@ out.
      - Power (mW)
      - Note
    * - Clock network
-     - 5.00
+     - 5.09
      -
    * - Registers
-     - 4.15
+     - 4.20
      -
    * - Combinational logic
-     - 2.41
+     - 2.55
      -
    * - Macros
      - 46.87
      - estimate
    * - Total
-     - 58.43
-     - estimate, 1.48 mW of it leakage
+     - 58.70
+     - estimate, 1.50 mW of it leakage
    * - Energy over the workload
-     - 2,161 nJ
+     - 2,172 nJ
      - estimate
 
-All figures are from ``signoff_first``. The macro figure is the sum of the macros' typical-only
+All figures are from ``release_1_0``. The macro figure is the sum of the macros' typical-only
 Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
 256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
 is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
@@ -579,44 +581,42 @@ boundary SDC needs no sign-off helper.
 Open items
 ----------
 
-The block is not signed off. These items of ``signoff/pending`` were open after run
-``closure_release``.
+The block is not signed off. These items of ``signoff/pending`` and of the project's own clock
+tree check were open after run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 34 44
 
    * - Item
-     - Figure in ``closure_release``
+     - Figure in ``release_1_0``
      - Cause and next step
+   * - Data slew, both modes, every corner
+     - 0.380 ns at SS against 0.32 ns on 102 pins (0.405 ns on 106 pins at FF)
+     - Three nets of 59 to 99 sinks, each driven by one placement buffer and routed on M2 and
+       M3. The ECO stage after release 1.0 repairs slew on the extracted routed database.
    * - Hold, ``func`` and ``shift`` at FF
-     - -2.4 ps on 3 of 21,482 endpoints (-6.0 ps in all)
-     - Input pin registers of ``fill_tdata`` and ``feed_tdata``, whose clock arrives about
-       27 ps after the mean arrival that the port budgets count from. The flow repaired hold
-       with both corners in one session, which mixes the reference latency. A hold margin of
-       15 ps met hold in run ``closure_e1``. Until a new run, those inputs need at least 2.4 ps
-       of minimum delay outside the block at FF.
+     - -1.3 ps on 1 of 21,482 endpoints
+     - A scan shift path between two feed FIFO entries; it does not involve a port. The ECO
+       stage after release 1.0 repairs hold on the extracted routed database.
    * - Clock pin slew at TT
-     - 73.6 ps against 60 ps on 52 of 10,177 clock pins
-     - Under the hold buffer's store gate and the feed FIFO entry gates. The leaf nets are
-       split at 70 ps estimated at SS after the tree, which is not enough once they are routed.
+     - 116.5 ps against 60 ps on 23 of 10,177 clock pins
+     - Under the feed FIFO's entry 0 gate, where the leaf split after the tree also split the
+       nets inside the tree. The split now takes leaf nets only.
+   * - Clock skew at SS and TT
+     - 104.4 ps at SS and 80.2 ps at TT against 80 ps
+     - The same cause as the clock pin slew. The insertion delay (325.7 ps at SS) is within
+       350 ps, and the port registers are within 22.4 ps of their mean arrival.
 
 Other open points:
 
-- The die of ``closure_release`` is 35,831 um\ :sup:`2` against the frozen 35,700 um\ :sup:`2`
-  goal, because the floorplan sizes it from the synthesized area at 50% utilization and the RTL
-  grew by 614 cells after freeze. The flow must give the frozen die and core as fixed figures.
-- The ECO stage repairs setup by Vt swaps only, because cells added on the routed database
-  could not be routed incrementally in reasonable time (see *Closure runs*).
+- IR drop at VDD is 1.96% against 2% in ``release_1_0``, at the macro clock buffers by the
+  north edge between the heap regfiles: the bump map above must be provided by the chip, and
+  the chip's budget must leave that share to the block.
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
   the 100 Gb/s rate for 65-byte frames. The benchmark frame sizes drain at one beat a cycle.
-- The bump map above must be provided by the chip; the channel between the heap regfiles is
-  the weakest spot of the grid (VDD 1.64%, VSS 1.39% in ``closure_release``).
 - ``feed_ingress`` and ``fill_ingress`` repeat about 70 lines that one shared module could
   hold. They stay as they are.
-- Run ``closure_release`` was taken at ``3e7b6a4`` and brought forward to ``6c835cd`` before its
-  ECO stage, whose first version dropped the router's patches. The stages before the ECO take
-  no file that changed.
 - The synthesized cell count (55,065 at commit ``8e1ae74``, flat) is about 15% above the
   statement of work's estimate of 48,000 cells. No cell was added for size, and the plan gives
   the measured count by unit in its section "Sizes and margins".

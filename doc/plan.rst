@@ -739,6 +739,13 @@ round, split 434 nets down to single sinks at the clock tree stage of a trial on
 latest estimated clock arrival rose from 292 to 413 ps, over the 350 ps cap, so the rule was
 narrowed to five sinks, 45 um and one split before any run went on.
 
+Both rules take leaf nets only: nets that drive no clock buffer, clock inverter or clock gate.
+In run ``release_1_0`` they took every net that a buffer drove, and 36 of the 90 nets that they
+split lay inside the tree, trunks of up to 142 um among them; copies were split again by the
+slew rule in later rounds. Three split buffers then stood in a row under the feed FIFO's entry
+0 gate, whose branch arrived from 274 to 326 ps at SS, so that the clock skew rose from 61.3 to
+104.4 ps and the clock pin slew at TT reached 116.5 ps on 23 pins of that branch.
+
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.
 

@@ -180,3 +180,110 @@ utilization (``CORE_UTILIZATION``), and the two RTL changes after freeze grew th
 netlist from 54,451 to 55,065 cells, so the die grew from 237.6 x 150.1 um to 238.1 x 150.5 um.
 That was not seen before the run. The next run must give the frozen die and core as fixed
 figures; the item now stands in ``signoff/pending``. ``rtl`` took 73 minutes of the 86.
+
+Release run ``release_1_0``
+---------------------------
+
+One ``make signoff FLOW_CORES=8 SIGNOFF_JOBS=8`` on a clean clone of ``44879ce``, with an empty
+``HOME``, from synthesis to ``signoff run --record``; no file was brought forward between
+stages. Against ``closure_release`` it carries three changes, each from a report of that run:
+the frozen die and core as fixed figures (``DIE_AREA``, ``CORE_AREA``), an input delay of
+-15 ps (``-min``) on the data and ready inputs in the flow SDC, so that the flow's hold repair
+keeps a margin for the input pin registers whose clock arrives after the mean, and the spread
+rule of the leaf split (nets of five sinks or more over 45 um split once, whatever their
+estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - ``release_1_0``
+   * - Synthesis
+     - 55,065 cells, 2 min 41 s
+   * - Clock tree and repair
+     - 90 clock nets split; 6,398 hold buffers; setup +29.6 ps, hold -0.5 ps; 9 min 35 s
+   * - Global routing and repair
+     - no overflow (M2 36.2%, M7 0.7%); setup +30.4 ps; 474 hold buffers; 14 min 1 s
+   * - Detailed routing
+     - 26,671 markers after the first pass, 0 after the sixth; 65 min 43 s
+   * - ECO (extracted, SS and FF together)
+     - setup +13.4 ps, hold -1.3 ps, no Vt swap; 106 slew misses reported, none repaired
+   * - Own checks
+     - floorplan (die 237.589 x 150.113 um, 35,665 um\ :sup:`2`), straps (M6 20.5%, M7 26.6%),
+       SLVT 7.8%, utilization 55.7%, GDS layers, scan shift through all nine chains, the
+       four-state simulation, the views and their read-back, and every bad input: passed.
+       Clock tree at SS: **failed**, skew 104.4 ps (insertion 325.7 ps); the make target
+       stopped there, and TT and FF were run after it on the same database (below)
+
+``signoff run`` ended ``SIGNOFF FAIL``: 24 checks passed (``goals`` among them: the die is
+35,665 um\ :sup:`2`), and three failed:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 247 s
+           fail slew/func/SS: 102 pins over; worst _67698_/A 0.38 ns (at most 0.32), _67699_/A1 0.3798 ns (at most 0.32)
+   FAIL  slack        40 of 42 items passed, 249 s
+           fail hold/func/FF: -0.001282 ns (at least 0), u_feed.g_entry[0].data[56]$_DFF_P_/QN to u_feed.g_entry[1].data[47]$_DFF_P_/SI; 1 of 21482 endpoints miss, by 0.001282 ns in all
+   FAIL  clocks       14 of 16 items passed, 922 s
+           fail slew/func/TT: 116.53 ps (at most 60), u_feed.g_entry[0].data[59]$_DFF_P_/CLK; 23 of 10177 pins over
+   SIGNOFF FAIL gap_recovery (not signed off): 24 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+(``lock`` is not applicable in a clone outside the project's folder; each failure is the same
+in ``shift``, and data slew fails at TT and FF too.)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``closure_release``
+     - ``release_1_0``
+   * - Setup, ``func`` at SS
+     - +27.0 ps
+     - +13.4 ps
+   * - Hold at FF, both modes
+     - -2.4 ps on 3 input pin registers
+     - -1.3 ps on 1 scan shift path; the input pin registers met
+   * - Data slew at SS
+     - met
+     - **0.380 ns on 102 pins**
+   * - Clock pin slew at TT
+     - 73.6 ps on 52 pins
+     - **116.5 ps on 23 pins**
+   * - Clock tree at SS (written SPEF)
+     - 262.8 ps insertion, 61.3 ps skew
+     - 325.7 ps insertion, **104.4 ps skew**
+   * - Die area
+     - **35,831 um**\ :sup:`2`
+     - 35,665 um\ :sup:`2`
+   * - Static IR drop
+     - VDD 1.64%, VSS 1.39%
+     - passed (``ir``)
+   * - Power, TT workload
+     - 58.4 mW
+     - 58.7 mW
+   * - Detailed routing
+     - 6 passes, 73 minutes
+     - 6 passes, 66 minutes
+
+Causes, read from the reports:
+
+- Clock skew and clock pin slew. The spread rule split every clock net driven by a buffer, not
+  only leaf nets: 36 of the 90 nets that it split drove buffers, trunks of up to 142 um among
+  them, and copies were split again by the slew rule in later rounds. Under the feed FIFO's
+  entry 0 gate the clock passes three split buffers in a row (``gap_leaf_split_89``, ``_88``,
+  ``_84``), and that branch arrives from 274 to 326 ps at SS against a mean of 253 ps. The
+  split now takes leaf nets only (``a1c209c``).
+- Hold. The one miss is a shift path between two feed FIFO entries whose capture clock arrives
+  40 ps after the launch clock, 43 ps of it through one split leaf buffer
+  (``gap_leaf_split_79``). The flow's repair met it on estimated wires.
+- Data slew. Pins on three nets of 59 to 99 sinks (``net8246``, ``net6508``, ``net6611``), each
+  driven by one placement buffer: the BUFx10 of ``net8246`` puts out 104 ps, and the route on
+  M2 and M3 (about 87 um of wire with 309 vias for 96 sinks) takes it to 0.40 ns at the far
+  sinks. Global routing's estimate stayed under the limit with the 10% margin. The ECO stage
+  now repairs slew, capacitance and hold on the extracted routed database (``6379c16``,
+  ``68c385d``).
+
+The flow's ECO session timed the same database with both corners loaded and read hold
+-1.28 ps, as sign-off did at FF alone.

@@ -135,6 +135,16 @@ of ``8e1ae74``.
      - 0 at global routing
      - 0 router markers; deck clean in 77 of 384 windows
      - 67,160 cells, 54.9% utilization; clock pin slew 73.6 ps on 52 pins; die 35,831 um\ :sup:`2` over the frozen 35,700
+   * - ``release_1_0``
+     - ``8e1ae74``
+     - GDS and full sign-off (``44879ce``, one clean ``make signoff``)
+     - +13.4
+     - 0.0
+     - -1.3 at FF on 1 endpoint
+     - 0 at global routing
+     - 0 router markers; deck clean in 77 of 384 windows
+     - 69,223 instances, 55.7% utilization; die 35,665 um\ :sup:`2`; clock skew 104.4 ps at SS;
+       clock pin slew 116.5 ps on 23 pins; data slew 0.380 ns on 102 pins
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
