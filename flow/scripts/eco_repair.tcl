@@ -68,8 +68,12 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# Unroute every net with a new, moved or resized cell on it, and the nets of the cells that abut
-# such a cell in its row, whose pin access the new cell can take away.
+# Unroute every net with a new, moved or resized cell on it, every other net of the cells on
+# those nets, and the nets of the cells that abut a new or moved cell in its row. On the routed
+# database a pin whose net is routed again can find every access point blocked by the wires
+# around it: the first trial on the database of run release_1_0 stopped with DRT-1231 on the
+# scan input of a flop whose shift path had a new hold buffer, and got past it once the flop's
+# other nets were unrouted too.
 proc gap_unroute_inst {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -96,6 +100,13 @@ foreach inst [$block getInsts] {
     gap_unroute_inst $inst
   }
 }
+set pins 0
+foreach net [dict values $::gap_touched] {
+  foreach iterm [$net getITerms] {
+    gap_unroute_inst [$iterm getInst]
+    incr pins
+  }
+}
 set reach [expr {[[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
 set neighbours 0
 set all [$block getInsts]
@@ -113,8 +124,8 @@ foreach inst $changed {
     }
   }
 }
-puts "eco_repair: $added cells added, [llength $changed] cells new or moved, $neighbours beside\
-      them; [dict size $::gap_touched] nets to route again"
+puts "eco_repair: $added cells added, [llength $changed] cells new or moved, $pins pins on their\
+      nets, $neighbours cells beside them; [dict size $::gap_touched] nets to route again"
 
 global_route -end_incremental
 
@@ -129,7 +140,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
     error "eco_repair: detailed routing failed in attempt $attempt: $message"
   }
   set slash [string last / $pin]
