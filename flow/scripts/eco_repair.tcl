@@ -10,6 +10,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco_apply.odb 5_5_eco_apply.sdc
 set block [ord::get_db_block]
+# The flow's stages set the cells that repair may not use, load_design does not: without this
+# the trials of this stage added HB1xp67 and HB4xp67 cells, which the flow bars.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -29,13 +32,24 @@ set slew_margin $::env(SLEW_MARGIN)
 set cap_margin $::env(CAP_MARGIN)
 set hold_margin $::env(GAP_ECO_HOLD_MARGIN)
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set hold [sta::worst_slack_cmd "min"]
+# sta reports in seconds; the margins are in ps.
+set hold [expr {[sta::worst_slack_cmd "min"] * 1e12}]
 if {$misses == 0 && $hold >= $hold_margin} {
   puts [format "eco_repair: no slew or capacitance miss, worst hold slack %.1f ps within the\
         %s ps margin; the routed database stays as it is" $hold $hold_margin]
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  return
+  exit 0
+}
+# The repair runs only when asked for (GAP_ECO_REPAIR = 1): its detailed routing has not yet
+# ended on this block (DRT-1231 on the scan inputs of flops on repaired nets, see the closure
+# record). Without it the routed database goes on as it is and sign-off judges the misses.
+if {!$::env(GAP_ECO_REPAIR)} {
+  puts [format "eco_repair: WARNING %d slew and capacitance misses and a worst hold slack of\
+        %.1f ps are left for sign-off; GAP_ECO_REPAIR is 0" $misses $hold]
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit 0
 }
 
 # Record each cell's master and place, to find what the repair changes.
