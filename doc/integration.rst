@@ -594,11 +594,12 @@ tree check were open after run ``release_1_0``.
    * - Data slew, both modes, every corner
      - 0.380 ns at SS against 0.32 ns on 102 pins (0.405 ns on 106 pins at FF)
      - Three nets of 59 to 99 sinks, each driven by one placement buffer and routed on M2 and
-       M3. The ECO stage after release 1.0 repairs slew on the extracted routed database.
+       M3. A buffer repair on the routed database cleared them in a trial, but could not be
+       routed (*Closure runs*).
    * - Hold, ``func`` and ``shift`` at FF
      - -1.3 ps on 1 of 21,482 endpoints
-     - A scan shift path between two feed FIFO entries; it does not involve a port. The ECO
-       stage after release 1.0 repairs hold on the extracted routed database.
+     - A scan shift path between two feed FIFO entries; it does not involve a port, and it is
+       timed in ``func`` because the shift path exists there too.
    * - Clock pin slew at TT
      - 116.5 ps against 60 ps on 23 of 10,177 clock pins
      - Under the feed FIFO's entry 0 gate, where the leaf split after the tree also split the

@@ -287,3 +287,100 @@ Causes, read from the reports:
 
 The flow's ECO session timed the same database with both corners loaded and read hold
 -1.28 ps, as sign-off did at FF alone.
+
+ECO trials on the routed database
+---------------------------------
+
+After ``release_1_0`` the ECO stage gained a repair session (``flow/scripts/eco_repair.tcl``):
+on the extracted routed database it runs ``repair_design`` at the flow's 10% slew and
+capacitance margins and ``repair_timing -hold`` at 5 ps, legalises only the new cells, unroutes
+the touched nets and routes them again. It was tried three times, each on 4 to 7 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Trial
+     - Repair
+     - Detailed routing
+   * - ``release_1_0`` database, nets of new cells and of their row neighbours unrouted
+       (147 nets)
+     - 106 slew misses to 0 with 8 buffers on 7 nets; 12 hold buffers
+     - stopped with DRT-1231 on ``u_fill.decision_count[2]/SI`` 40% into the first pass;
+       after unrouting that flop's nets it ran again and stopped on
+       ``u_issuer.new_gap[16]/SI``, 90% into the first pass (about 20 minutes an attempt)
+   * - the same, with every net of every cell on a touched net unrouted (828 nets)
+     - the same 20 cells
+     - stopped with DRT-1231 on ``u_fill.decision_count[2]/SI`` again
+   * - ``closure_leaf`` database (below), 1,174 nets
+     - 43 slew misses to 17 with 40 cells
+     - stopped with DRT-1231 on ``u_fill.g_entry[6].data[105]/SE``
+
+Each failing pin is a scan input or scan enable of a flop on a repaired net, and none of the
+flops abuts a new cell. The trials also showed that the session did not apply the flow's
+dont-use list, so the repair used ``HB1xp67`` and ``HB4xp67`` cells that the flow bars; it now
+applies it. The cause of DRT-1231 is not found. The repair is therefore off
+(``GAP_ECO_REPAIR = 0``): the ECO stage reports the misses and passes the routed database on
+unchanged, as in release 1.0.
+
+Run ``closure_leaf``
+--------------------
+
+The clock tree, global routing and detailed routing of ``release_1_0`` again, with the split
+after the tree on leaf nets only (``a1c209c``), from that run's placement (the stages before
+the tree take no file that changed), on a clone of ``6379c16`` brought forward to ``3d65ed3``
+before its ECO (only the ECO script changed), on 7 threads beside other runs. Its ECO repair was stopped
+at DRT-1231 (above), so its final stage ran on the database of the Vt-swap ECO, which swapped
+nothing. Sign-off ran ``clocks``, ``slack`` and ``electrical`` only, with the items of
+``signoff/pending`` then open, and ``make check-clock-tree`` ran at three corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``release_1_0``
+     - ``closure_leaf``
+   * - Clock nets split after the tree
+     - 90 (36 inside the tree)
+     - 50 leaf nets
+   * - Clock tree and repair
+     - 6,398 hold buffers; setup +29.6 ps, hold -0.5 ps
+     - 5,815 hold buffers; setup +31.0 ps, hold -6.8 ps
+   * - Global routing
+     - no overflow; 474 hold buffers
+     - no overflow (M2 35.6%); 341 hold buffers; setup +30.9 ps
+   * - Detailed routing
+     - 26,671 markers after the first pass, 0 after the sixth
+     - 25,896 markers after the first pass, 0 after the sixth
+   * - Routed, extracted (ECO session)
+     - setup +13.4 ps, hold -1.3 ps, 106 slew misses
+     - setup +20.5 ps, hold -6.3 ps, 43 slew misses
+   * - Clock tree at SS (``make check-clock-tree``)
+     - 325.7 ps insertion, 104.4 ps skew
+     - 289.3 ps insertion, **88.4 ps skew**
+   * - Clock tree at TT
+     - 255.0 ps insertion, 80.2 ps skew
+     - 233.6 ps insertion, 77.5 ps skew
+   * - Clock tree at FF
+     - 216.8 ps insertion, 71.4 ps skew
+     - 203.8 ps insertion, 72.4 ps skew
+   * - Data slew at SS (sign-off)
+     - 0.380 ns on 102 pins
+     - 0.333 ns on 13 pins (34 pins at FF, 0.341 ns)
+   * - Hold at FF (sign-off)
+     - -1.3 ps on 1 endpoint
+     - -6.3 ps on 4 endpoints (-13.1 ps in all)
+   * - Clock pin slew at TT (sign-off)
+     - 116.5 ps on 23 pins
+     - 91.4 ps on 12 pins, under the feed FIFO's entry 0 gate
+
+The leaf-only split took the clock skew at SS from 104.4 to 88.4 ps, still over 80 ps and
+above the 61.3 ps of ``closure_release``, which split on the estimate alone (14 nets). The
+latest sink is ``u_heap.memory0_held[9]`` at SS and ``u_feed.g_entry[6].data[52]`` at TT and
+FF; whether they hang on split leaves was not traced. The worst hold path,
+``u_hold.g_buffer[0].g_beat[1].beat_word[127]`` to ``u_feed.g_entry[5].data[60]/SI``, is a
+scan shift path again. Against ``closure_release`` (73.6 ps on 52 pins), both runs with the spread rule
+had fewer clock pins over 60 ps (23 and 12) but a higher worst (116.5 and 91.4 ps), and both
+lost skew and hold. The next attempt should build the tree to the clock transition limit in
+the tree builder itself rather than split it afterwards.

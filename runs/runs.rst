@@ -145,7 +145,19 @@ of ``8e1ae74``.
      - 0 router markers; deck clean in 77 of 384 windows
      - 69,223 instances, 55.7% utilization; die 35,665 um\ :sup:`2`; clock skew 104.4 ps at SS;
        clock pin slew 116.5 ps on 23 pins; data slew 0.380 ns on 102 pins
+   * - ``closure_leaf``
+     - ``8e1ae74``
+     - clock tree to GDS from the placement of ``release_1_0`` (``6379c16``, ECO at
+       ``3d65ed3``), sign-off of ``clocks``, ``slack`` and ``electrical``
+     - +20.5
+     - 0.0
+     - -6.3 at FF on 4 endpoints
+     - 0 at global routing
+     - 0 router markers
+     - clock skew 88.4 ps at SS; clock pin slew 91.4 ps on 12 pins; data slew 0.333 ns on
+       13 pins; ECO repair stopped at DRT-1231
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
-``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs).
+``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release
+run and the ECO trials).

@@ -44,12 +44,23 @@ the die is now the frozen 35,665 um²), and three fail. One own check fails too:
 The last two have one cause: the leaf split after the tree also split 36 nets inside the tree,
 so that three split buffers stand in a row under the feed FIFO's entry 0 gate. Each failing
 item stands in `signoff/pending` with its figure and cause, and `runs/closure.rst` gives the
-tool's lines and the attempts so far. The flow was changed after the release: the split now
-takes leaf nets only (`a1c209c`), and the ECO stage repairs slew, capacitance and hold on the
-extracted routed database with buffers and routes only the touched nets again (`6379c16`,
-`68c385d`).
-Run `closure_leaf`, started from the placement of `release_1_0` with both changes, was still
-running when this was written; its figures are not in this table.
+tool's lines and every attempt.
+
+After the release the split takes leaf nets only (`a1c209c`). Run `closure_leaf` (clock tree
+to GDS again from the placement of `release_1_0`; `clocks`, `slack` and `electrical` only)
+brought the clock skew to 88.4 ps at SS and 77.5 ps at TT, clock pin slew at TT to 91.4 ps on
+12 pins and data slew to 0.333 ns on 13 pins, but hold at FF to -6.3 ps on 4 shift paths. The
+ECO stage gained a buffer repair on the extracted routed database (`6379c16` to `5dbc15e`): it
+cleared the 106 slew misses of `release_1_0` with 8 buffers, but its incremental detailed
+routing stopped with DRT-1231 in all three trials, so it is off by default (`GAP_ECO_REPAIR`).
+
+Attempts per item (`runs/closure.rst`): hold at FF with flow margins of 5 ps (`signoff_first`),
+15 ps (`closure_e1`, met), 10 ps (`closure_release`) and 10 ps with 15 ps on the inputs
+(`release_1_0`), and the ECO repair; clock pin slew with no split, the estimate split, the
+spread rule on every clock net and on leaf nets only; data slew with the flow's default margin
+(`signoff_first`, 2 pins over), a 10% margin at global routing (`closure_release` met it,
+`release_1_0` and `closure_leaf` did not) and the ECO repair. None of them met every item in
+one run.
 
 ## Targets and results
 
@@ -115,7 +126,7 @@ can be a link to another disk.
 | `make sim` | Every bench run on Verilator |
 | `make unit` | Unit tests of the heap, issuer and register ring |
 | `make platform` | Builds the seven-metal platform under `build/platform` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps, then slew, capacitance and hold with buffers, routing only the touched nets again; `final` also streams the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing only the touched nets again (off: that routing stopped with DRT-1231); `final` also streams the GDS |
 | `make views`, `make views-check` | The hand-off views from the final database, and their read-back in OpenROAD and OpenSTA |
 | `make layout-picture`, `make size-by-unit` | The README's picture from the final database, and the cells and area of each unit |
 | `make check-floorplan` | Holds a database and the flow settings to the floorplan, scan, strap share, Vt mix and utilization targets (`FLOORPLAN_ODB=` names the database) |
@@ -135,9 +146,10 @@ Besides the four open items under Status:
 
 - The ECO stage of release 1.0 repairs setup by Vt swaps only. The first ECO that added cells
   on the routed database made guides for every net and restarted detailed routing over the
-  whole block (`runs/closure.rst`). The ECO after the release adds buffers, unroutes only the
-  touched nets and the cells beside each new cell, and routes again after DRT-1231;
-  its first trial, on the routed database of `release_1_0`, was still routing when this was written.
+  whole block (`runs/closure.rst`). The ECO after the release can add buffers on the extracted
+  routed database and route only the touched nets again (`GAP_ECO_REPAIR=1`), but in three
+  trials its detailed routing stopped with DRT-1231 on the scan pins of flops on repaired nets,
+  for a cause not found, so it is off and the routed database goes on unrepaired.
 - IR drop at VDD is 1.96% against 2% in `release_1_0` (1.64% in `closure_release`), at the
   macro clock buffers by the north edge between the heap regfiles: the margin is thin. The
   bump map in `doc/integration.rst` is offset toward the heap regfiles, and the chip must
