@@ -34,12 +34,14 @@ the die is now the frozen 35,665 um²), and three fail. One own check fails too:
 - Data slew: 0.380 ns at SS against 0.32 ns on 102 pins (91 at TT, 106 at FF), on three nets
   of 59 to 99 sinks that one placement buffer each drives. Routed on M2 and M3, the wire takes
   the slew at the far sinks from about 0.10 to 0.38 ns; the estimate at global routing stayed
-  under the limit.
+  under the limit (met in `closure_release`).
 - Hold at FF: -1.3 ps on 1 of 21,482 endpoints, a scan shift path between two feed FIFO
-  entries, in both modes. The input pin registers that missed in `closure_release` met.
+  entries, in both modes. The input pin registers that missed in `closure_release` met; hold
+  was met in `closure_e1` (15 ps margin), whose routed database its first ECO had damaged.
 - Clock pin slew at TT: 116.5 ps against 60 ps on 23 of 10,177 clock pins, under the feed
-  FIFO's entry 0 gate.
-- Clock skew (`make check-clock-tree`): 104.4 ps at SS and 80.2 ps at TT against 80 ps.
+  FIFO's entry 0 gate (best so far: 73.6 ps on 52 pins in `closure_release`).
+- Clock skew (`make check-clock-tree`): 104.4 ps at SS and 80.2 ps at TT against 80 ps (61.3 ps
+  at SS in `closure_release`).
 
 The last two have one cause: the leaf split after the tree also split 36 nets inside the tree,
 so that three split buffers stand in a row under the feed FIFO's entry 0 gate. Each failing
