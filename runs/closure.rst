@@ -316,8 +316,9 @@ the touched nets and routes them again. It was tried three times, each on 4 to 7
      - 43 slew misses to 17 with 40 cells
      - stopped with DRT-1231 on ``u_fill.g_entry[6].data[105]/SE``
 
-Each failing pin is a scan input or scan enable of a flop on a repaired net, and none of the
-flops abuts a new cell. The trials also showed that the session did not apply the flow's
+Each failing pin is a scan input or scan enable of a flop on a repaired net. The new cells of
+the first trial, placed again in a session of their own, lie at least 5 um from
+``u_fill.decision_count[2]``; the other flops were not looked at. The trials also showed that the session did not apply the flow's
 dont-use list, so the repair used ``HB1xp67`` and ``HB4xp67`` cells that the flow bars; it now
 applies it. The cause of DRT-1231 is not found. The repair is therefore off
 (``GAP_ECO_REPAIR = 0``): the ECO stage reports the misses and passes the routed database on
