@@ -23,3 +23,6 @@ set_max_transition 70 -clock_path [all_clocks]
 set_input_delay {*}$core -min -15 $feed_in
 set_input_delay {*}$core -min -15 $fill_in
 set_input_delay {*}$core -min -15 [get_ports {out_tready snap_ready rewind_ready scan_in[*]}]
+
+# Fanout limit of the flow's repair, as set before placement repair (flow/scripts/resize_pre.tcl).
+set_max_fanout 40 [current_design]

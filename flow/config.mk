@@ -52,6 +52,7 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/io_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supply_connect.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_pre.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
@@ -67,10 +68,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # reached 73.6 ps on one of 58 um, which the estimate after the tree put at 48.6 ps at SS.
 export GAP_LEAF_SLEW_PS = 70
 export GAP_LEAF_SPAN_UM = 45
-# Detailed routing took 21 ps of setup back from global routing in the first full run, and
-# sign-off's hold at FF was 8 ps under the flow's, so the margins cover both. A hold margin
-# of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.
-export HOLD_SLACK_MARGIN = 10
+# Clock gates whose earliest sink comes more than this before the latest sink of clk (ps, at SS
+# on estimated wires) get a delay buffer of this kind in front of them (cts_balance.tcl). The aim
+# leaves 25 ps of the 80 ps skew limit for routing: run closure_leaf read 86.6 ps after the tree
+# and 88.4 ps on the routed database.
+export GAP_SKEW_TARGET_PS = 55
+export GAP_BALANCE_CELL = BUFx2_ASAP7_75t_L
+# Detailed routing took 21 ps of setup back from global routing in the first full run. Sign-off's
+# hold at FF was 8 ps under the flow's in that run, and with a 10 ps margin it read -1.3 ps in run
+# release_1_0 and -6.3 ps in run closure_leaf, on scan shift paths, so the hold margin is 15 ps.
+# A hold margin of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

@@ -190,6 +190,10 @@ proc gap_worst_sink_slew {net} {
   return $worst
 }
 
+# Sibling leaf nets are grouped again by location, each leaf buffer in the middle of its group.
+source [file join [file dirname $::env(POST_CTS_TCL)] cts_regroup.tcl]
+estimate_parasitics -placement
+
 proc gap_split_leaf {buffer index} {
   set block [ord::get_db_block]
   set net [[$buffer findITerm Y] getNet]
@@ -269,6 +273,10 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts_post: $split leaf nets split"
+
+# Delay buffers before the clock gates whose branches come early.
+source [file join [file dirname $::env(POST_CTS_TCL)] cts_balance.tcl]
+estimate_parasitics -placement
 
 report_clock_skew
 report_worst_slack -max
