@@ -11,7 +11,7 @@
 # Needs: a timing session with the tree built and propagated clocks, and gap_center from
 # cts_post.tcl.
 
-set gap_balance_cell $::env(GAP_BALANCE_CELL)
+set ::gap_balance_cell $::env(GAP_BALANCE_CELL)
 set gap_skew_target [expr {double($::env(GAP_SKEW_TARGET_PS))}]
 
 # Each clock pin of a register or macro under the clk port, with the clock gate above it ("" for
