@@ -684,15 +684,32 @@ then driven by a buffer of its own that is fed from the same net as the nearest 
 the register tree, so the macros are clocked at the depth of the flops around them.
 ``ring_clk`` has a small tree of its own.
 
-The tree builder sizes its leaf nets to Liberty's slew limit, far above the 60 ps that
-sign-off allows at a clock pin at TT. After the tree, every leaf net whose slowest clock pin
-edge is over 70 ps (estimated at SS, about 54 ps at TT) is split between its buffer and a copy
-of that buffer fed from the same net, each driving the sinks on its side and standing in their
-middle. A leaf net of five sinks or more whose sinks spread over more than 45 um (half
-perimeter of their box) is split once in the same way, whatever its estimate. A copy at
-the same depth changes the insertion delay little, where a buffer below the leaf would add to
-it. The split leaves are mostly under the feed FIFO's entry gates and the hold buffer's store
-gate, whose few flops a leaf spread along the beat data lanes.
+For a net of fewer than 200 sinks the tree builder clusters no sinks: it ends its H-tree at tap
+points and gives each tap the sinks nearest it, which can lie far from the tap and from each
+other. Each feed and fill FIFO entry gate drives 133 flops spread along the beat data lanes, and
+in run ``closure_leaf`` a leaf buffer of the feed FIFO's entry 0 stood 50 um from its twelve
+flops, whose clock pin edge was 91.4 ps at TT. After the tree, the sinks of sibling leaf nets
+(leaf buffers fed from the same net) are therefore grouped again by location, into as many
+groups as there are buffers and of at most one sink more than an even share each, and each
+leaf buffer moves to the middle of its group. The tree above the leaves stays as it is.
+
+The tree builder also sizes its leaf nets to Liberty's slew limit, far above the 60 ps that
+sign-off allows at a clock pin at TT. After the regrouping, every leaf net whose slowest clock
+pin edge is over 70 ps (estimated at SS, about 54 ps at TT) is split between its buffer and a
+copy of that buffer fed from the same net, each driving the sinks on its side and standing in
+their middle. A leaf net of five sinks or more whose sinks spread over more than 45 um (half
+perimeter of their box) is split once in the same way, whatever its estimate. A copy at the same
+depth changes the insertion delay little, where a buffer below the leaf would add to it.
+
+The tree builder balances the branches under the clock gates only coarsely: in run
+``closure_leaf`` the mean arrival of a branch at SS ranged from 218 ps (the update engine's
+data gate) to 285 ps (the statistics counters, behind three of the tree builder's delay
+buffers), and the skew over all registers of ``clk`` was 88.4 ps. Last, each clock gate whose
+earliest sink comes more than 55 ps before the latest sink of ``clk`` (at SS, estimated) gets a
+``BUFx2`` delay buffer in front of its clock pin, so long as its own latest sink stays a
+buffer's delay before that latest sink; this repeats on the new estimate. The 25 ps between the
+aim and the 80 ps limit is for routing, which read 88.4 ps where the estimate after the tree
+read 86.6 ps in ``closure_leaf``.
 
 The spread rule comes from run ``closure_release``, which split on the estimate alone. Its
 routed clock pin slew at TT (sign-off's extraction) against the spread of each of its 1,079
@@ -745,6 +762,11 @@ split lay inside the tree, trunks of up to 142 um among them; copies were split 
 slew rule in later rounds. Three split buffers then stood in a row under the feed FIFO's entry
 0 gate, whose branch arrived from 274 to 326 ps at SS, so that the clock skew rose from 61.3 to
 104.4 ps and the clock pin slew at TT reached 116.5 ps on 23 pins of that branch.
+
+Placement repair and the repairs after it hold every data net to 40 sinks. Run
+``release_1_0`` left three nets of 59 to 99 sinks behind placement buffers, since their slew at
+global routing was estimated under the limit; routed on M2 and M3 they reached 0.380 ns at SS
+against Liberty's 0.32 ns. The cap is the flow's own: sign-off's constraints set no fanout limit.
 
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.

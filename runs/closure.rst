@@ -315,6 +315,10 @@ the touched nets and routes them again. It was tried three times, each on 4 to 7
    * - ``closure_leaf`` database (below), 1,174 nets
      - 43 slew misses to 17 with 40 cells
      - stopped with DRT-1231 on ``u_fill.g_entry[6].data[105]/SE``
+   * - ``release_1_0`` database as in the first row, with the access points of every pin
+       computed again (``pin_access``, 937 s on 3 threads) before detailed routing
+     - the same 20 cells
+     - stopped with DRT-1231 on ``u_fill.decision_count[2]/SI`` again, 40% into the first pass
 
 Each failing pin is a scan input or scan enable of a flop on a repaired net. The new cells of
 the first trial, placed again in a session of their own, lie at least 5 um from
@@ -385,3 +389,75 @@ scan shift path again. Against ``closure_release`` (73.6 ps on 52 pins), both ru
 had fewer clock pins over 60 ps (23 and 12) but a higher worst (116.5 and 91.4 ps), and both
 lost skew and hold. The next attempt should build the tree to the clock transition limit in
 the tree builder itself rather than split it afterwards.
+
+Clock tree trials
+-----------------
+
+Three runs of the placement repair and clock tree stage (``make cts``, 4 threads each, side by
+side) on the global placement of ``release_1_0``, with a 40-sink fanout cap in placement repair,
+each leaf buffer moved to the middle of its sinks, and then: the split rules as in
+``closure_leaf`` (trial a), no spread rule (trial b), and trial a with ``-balance_levels`` for
+the tree builder (trial c). The clock tree check ran on each database at SS and TT on wires
+estimated on M5 (no routing). On the database of ``closure_leaf`` the same check read 86.6 ps
+of skew at SS against 88.4 ps routed, so the estimate after the tree tracks the routed skew at
+SS within a few ps.
+
+Reading the tree of ``closure_leaf`` first: the worst clock pin,
+``u_feed.g_entry[0].data[59]`` (91.4 ps at TT), hung on a leaf net of twelve flops spread over
+9 x 4 um whose buffer stood 50 um away, at a tap of the entry gate's H-tree. The tree builder's
+log shows why: ``Total number of sinks after clustering`` is missing for every net of fewer than
+200 sinks, such as the 133 flops of each feed FIFO entry gate, so their taps take sinks by
+nearness alone. The skew came from the branches: the latest sinks, the statistics counters, sat
+behind three of the tree builder's delay buffers (``delaybuf_13``, ``_12``, ``_11``) and a
+gated tree of two levels, and the earliest, the update engine's data gate, had its gate one
+buffer below the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - After the tree (estimated)
+     - Trial a
+     - Trial b
+     - Trial c
+   * - Leaf buffers moved (more than 5 um)
+     - 222 (median 11.3 um, at most 76.1 um)
+     - 222
+     - 222
+   * - Leaf nets split
+     - 46 (spread rule)
+     - 0
+     - 46
+   * - Clock skew at SS / TT
+     - 84.4 / 61.5 ps
+     - 84.4 / 61.5 ps
+     - 84.4 / 61.5 ps
+   * - Worst setup / hold after repair
+     - +30.2 / -1.1 ps
+     - +30.3 / +5.3 ps
+     - +30.2 / -1.1 ps
+
+``-balance_levels`` changed nothing, and neither the move nor the splits changed the skew: the
+earliest sink (``u_update.s_ranges[94]``, 212.3 ps) and the latest (``u_control.u_out_packets``,
+296.7 ps) stayed. Moving the buffers left 22 leaf nets whose own sinks spread over 60 um or more
+(half perimeter, buffer included; 46 over 45 um), up to 109 um under the hold buffer's store
+gate and 90 um under the feed FIFO's entry gates: the taps had taken sinks far from each other,
+not only far from the tap.
+
+Two steps went into the flow from this (``e68dd7b``, ``3126499``), both tried first on the
+database of trial b:
+
+- Regrouping (``flow/scripts/cts_regroup.tcl``): the sinks of sibling leaf nets are grouped
+  again by location into as many groups as there are buffers, at most one sink above an even
+  share each, and each buffer moves to the middle of its group. Leaf nets over 60 um fell from
+  22 to 6 and over 45 um from 46 to 14 (156 groups, 2,471 sinks moved to another leaf, 3 s).
+- Clock gate balancing (``flow/scripts/cts_balance.tcl``): a ``BUFx2_ASAP7_75t_L`` in front of
+  each clock gate whose earliest sink comes more than 55 ps before the latest sink, while its own
+  latest sink stays a buffer's delay (18 to 23 ps here) before it. Three rounds put 18 buffers
+  before 16 gates (the eight feed and four fill FIFO entry gates among them) and took the
+  estimated skew at SS from 88.7 to 53.3 ps in the flow's own reading; the clock tree check read
+  51.2 ps at SS and 40.4 ps at TT, earliest 245.5 ps.
+
+A fourth trial with the committed steps was stopped once run ``closure_regroup`` (below) had
+reached the same point: from the same placement its tree stage printed the same figures, round
+for round.
