@@ -319,8 +319,21 @@ the touched nets and routes them again. It was tried three times, each on 4 to 7
        computed again (``pin_access``, 937 s on 3 threads) before detailed routing
      - the same 20 cells
      - stopped with DRT-1231 on ``u_fill.decision_count[2]/SI`` again, 40% into the first pass
+   * - ``release_1_0`` database with only the scan input net of ``u_fill.decision_count[2]``
+       unrouted, no repair
+     - none
+     - past 80% of the first pass without DRT-1231 (stopped there)
+   * - ``release_1_0`` database, repair as in the first row, and the nets of every cell within
+       2 um across and 1 um up or down of each new cell and of each of the 218 cells with a pin
+       moved to another net unrouted (5,378 nets)
+     - the same 20 cells
+     - stopped with DRT-1231 on ``u_fill.decision_count[2]/SI`` again, 40% into the first pass
 
-Each failing pin is a scan input or scan enable of a flop on a repaired net. The new cells of
+Each failing pin is a scan input or scan enable of a flop on a repaired net. The last two
+trials narrow it down: routing that flop's scan input again ends past the failing point when
+only its wire is gone, and stops on it when the repair has moved the pin to a new hold buffer's
+net, however many wires around the flop are gone. Wires in the way of its access points are
+therefore not the cause; what in the move to a new net leaves the pin without one is not found. The new cells of
 the first trial, placed again in a session of their own, lie at least 5 um from
 ``u_fill.decision_count[2]``; the other flops were not looked at. The trials also showed that the session did not apply the flow's
 dont-use list, so the repair used ``HB1xp67`` and ``HB4xp67`` cells that the flow bars; it now
