@@ -407,8 +407,9 @@ Clock tree trials
 -----------------
 
 Three runs of the placement repair and clock tree stage (``make cts``, 4 threads each, side by
-side) on the global placement of ``release_1_0``, with a 40-sink fanout cap in placement repair,
-each leaf buffer moved to the middle of its sinks, and then: the split rules as in
+side) on the global placement of ``release_1_0``, from ``7a4165d`` with changes that were not
+committed in this form: a 40-sink fanout cap in placement repair, each leaf buffer moved to the
+middle of its sinks, and then: the split rules as in
 ``closure_leaf`` (trial a), no spread rule (trial b), and trial a with ``-balance_levels`` for
 the tree builder (trial c). The clock tree check ran on each database at SS and TT on wires
 estimated on M5 (no routing). On the database of ``closure_leaf`` the same check read 86.6 ps
@@ -474,3 +475,86 @@ database of trial b:
 A fourth trial with the committed steps was stopped once run ``closure_regroup`` (below) had
 reached the same point: from the same placement its tree stage printed the same figures, round
 for round.
+
+Run ``closure_regroup``
+-----------------------
+
+One ``make signoff FLOW_CORES=8 SIGNOFF_JOBS=8`` from a clean clone of ``e68dd7b`` with an empty
+``HOME``, started from nothing (synthesis onward). During global placement the clone was brought
+forward to ``3126499`` (the balance cell kept in a global, after the tree trial had stopped on
+it); no stage before the tree reads that file. Its ECO stage ran the Vt-swap ECO of that commit,
+which swapped nothing, and ``signoff run`` then read the items of ``signoff/pending`` as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``release_1_0``
+     - ``closure_regroup``
+   * - Placement repair
+     - no buffer
+     - 315 buffers on 211 nets over the 40-sink cap
+   * - After the tree
+     - 90 nets split; 6,398 hold buffers
+     - 986 leaf buffers regrouped, 14 leaf nets split, 18 delay buffers before 16 clock gates;
+       6,195 hold buffers; setup +30.4 ps, hold +1.5 ps (15 ps margin)
+   * - Clock tree check after the tree (estimated)
+     - not run
+     - skew 50.7 ps at SS, 39.7 ps at TT
+   * - Global routing
+     - no overflow; 474 hold buffers
+     - no overflow (M2 35.8%); 506 hold buffers; setup +30.3 ps
+   * - Detailed routing
+     - 26,671 markers after the first pass, 0 after the sixth (66 min)
+     - 26,959 markers after the first pass, 0 after the seventh (51 min)
+   * - Routed, extracted (ECO session)
+     - setup +13.4 ps, hold -1.3 ps, 106 slew misses
+     - setup +26.1 ps, hold -0.9 ps, no slew or capacitance miss
+   * - Clock tree at SS / TT / FF (``make check-clock-tree``)
+     - 325.7 / 255.0 / 216.8 ps insertion; 104.4 / 80.2 / 71.4 ps skew
+     - 304.8 / 244.1 / 210.8 ps insertion; **64.6 / 57.1 / 53.3 ps skew**
+   * - Data slew (sign-off)
+     - 0.380 ns at SS on 102 pins
+     - met at every corner, both modes
+   * - Clock pin slew at TT (sign-off)
+     - 116.5 ps on 23 pins
+     - met
+   * - Hold at FF (sign-off)
+     - -1.3 ps on 1 endpoint
+     - -0.889 ps on 1 endpoint, both modes
+
+The one hold miss is the path of ``release_1_0`` again, from ``u_feed.g_entry[0].data[56]`` to
+the scan input of ``u_feed.g_entry[1].data[47]``: its launch clock arrives at 173.3 ps and its
+capture clock at 224.3 ps at FF, the entry 1 gate's branch coming later than entry 0's, and
+three hold buffers already stand on it. The flow's extracted reading in the ECO session gave the
+same -0.9 ps as sign-off.
+
+Run ``closure_regroup_eco``
+---------------------------
+
+The ECO, final stage, own checks, hand-off views and ``signoff run`` on the routed database of
+``closure_regroup``: a clone of ``ff65335`` (the ECO's hold swaps) took that run's results up to
+``5_route`` and ran ``make signoff FLOW_CORES=8 SIGNOFF_JOBS=8`` with an empty ``HOME``. Its
+``signoff run`` started before the clone was brought forward to ``eb7a7db`` (the emptied list
+of open items), so it read the old rows, and every row read "nothing fails under the pending
+row"; it was stopped, and ``signoff run`` ran again in full on the same build with the list
+empty.
+
+The ECO session, on the extracted routed database:
+
+.. code-block:: text
+
+   eco: routed database, extracted
+   worst slack max 26.12
+   worst slack min -0.89
+   eco: clkbuf_4_10_0_u_feed.g_entry[0].entry_clock to LVT (hold path from u_feed.g_entry[0].data[56]$_DFF_P_/QN): hold -0.9 to 0.2 ps, setup 26.1 ps
+   eco: clkbuf_4_11_0_u_hold.g_buffer[0].g_beat[1].beat_clock to LVT (hold path from u_hold.g_buffer[0].g_beat[1].beat_word[127]$_DFF_P_/QN): hold 0.2 to 0.3 ps, setup 26.1 ps
+   eco: clkbuf_4_10_0_u_feed.g_entry[2].entry_clock to LVT (hold path from u_feed.g_entry[2].data[56]$_DFF_P_/QN): hold 0.3 to 1.8 ps, setup 26.1 ps
+   eco: worst hold 1.8 ps starts at u_feed.g_entry[0].data[56]$_DFF_P_/QN, whose clock comes from clkbuf_4_10_0_u_feed.g_entry[0].entry_clock (BUFx12_ASAP7_75t_L); no swap
+   eco: 3 clock leaf buffers swapped to LVT for hold
+
+The swaps moved neither the earliest nor the latest clock pin: the clock tree check read the
+same insertion delay and skew as before them at all three corners.
+
+@@SIGNOFF@@

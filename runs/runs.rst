@@ -157,6 +157,28 @@ of ``8e1ae74``.
      - clock skew 88.4 ps at SS; clock pin slew 91.4 ps on 12 pins; data slew 0.333 ns on
        13 pins; ECO repair stopped at DRT-1231
 
+   * - ``tree_trials``
+     - ``8e1ae74``
+     - placement repair and clock tree from the global placement of ``release_1_0`` (three
+       trials, ``7a4165d`` with the fanout cap and a leaf move, not committed)
+     - +30.2
+     - 0.0
+     - -1.1 to +5.3 after repair (flow)
+     -
+     -
+     - estimated clock skew 84.4 ps at SS in each; regrouping and gate balancing tried on the
+       database of trial b: 53.3 ps
+   * - ``closure_regroup``
+     - ``8e1ae74``
+     - GDS and full sign-off (``e68dd7b``, one clean ``make signoff``, brought forward to
+       ``3126499`` during global placement)
+     - +26.1
+     - 0.0
+     - -0.889 at FF on 1 endpoint
+     - 0 at global routing
+     - 0 router markers; deck clean in 77 of 384 windows
+     - clock skew 64.6 ps at SS; data slew and clock pin slew met
+
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
 ``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release

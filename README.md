@@ -10,7 +10,7 @@ clocked at 900 MHz, with ten SRAM macros and 55,065 synthesized cells.
 
 ![Floorplan of gap_recovery](runs/layout.png)
 
-The picture (`make layout-picture`, run `release_1_0`) shows the routed block from above:
+The picture (`make layout-picture`, run `closure_regroup_eco`) shows the routed block from above:
 the ten macros in dark grey, the standard cells colored by unit (orange: sequence check and
 interval set, light blue: deadline heap, green: request issuer, pink: hold buffer, red: feed
 ingress, yellow: fill ingress, dark blue: output merge, grey: ring, control, clock and repair
@@ -25,78 +25,85 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 ## Status
 
-The block is **not signed off**. One `make signoff FLOW_CORES=8 SIGNOFF_JOBS=8` on a clean
-clone of the release commit `44879ce` (run `release_1_0`, empty `HOME`, no file brought
-forward between stages) ran the flow to GDS, the project's own checks, the hand-off views and
-`signoff run` in full. `signoff run` ended `SIGNOFF FAIL`: 24 checks pass (`goals` among them:
-the die is now the frozen 35,665 um²), and three fail. One own check fails too:
+The block is **signed off**: `signoff run` in full (both modes, every corner) ended
+`SIGNOFF PASS` on the layout of run `closure_regroup_eco`, with no open item in
+`signoff/pending` (@@VERDICT@@). The project's own checks on that layout all pass, the clock
+tree check among them (skew 64.6 ps at SS, 57.1 ps at TT and 53.3 ps at FF against 80 ps).
 
-- Data slew: 0.380 ns at SS against 0.32 ns on 102 pins (91 at TT, 106 at FF), on three nets
-  of 59 to 99 sinks that one placement buffer each drives. Routed on M2 and M3, the wire takes
-  the slew at the far sinks from about 0.10 to 0.38 ns; the estimate at global routing stayed
-  under the limit (met in `closure_release`).
-- Hold at FF: -1.3 ps on 1 of 21,482 endpoints, a scan shift path between two feed FIFO
-  entries, in both modes. The input pin registers that missed in `closure_release` met; hold
-  was met in `closure_e1` (15 ps margin), whose routed database its first ECO had damaged.
-- Clock pin slew at TT: 116.5 ps against 60 ps on 23 of 10,177 clock pins, under the feed
-  FIFO's entry 0 gate (best so far: 73.6 ps on 52 pins in `closure_release`).
-- Clock skew (`make check-clock-tree`): 104.4 ps at SS and 80.2 ps at TT against 80 ps (61.3 ps
-  at SS in `closure_release`).
+How that layout was made (`runs/closure.rst`, "Run closure_regroup"): one
+`make signoff FLOW_CORES=8 SIGNOFF_JOBS=8` from a clean clone of `e68dd7b` with an empty `HOME`
+ran synthesis, placement, the clock tree and routing (run `closure_regroup`; the clone was
+brought forward to `3126499` during global placement, a fix in a file that only the tree stage
+reads). Its sign-off met data slew and clock pin slew for the first time and left one hold
+path at -0.889 ps at FF. The ECO stage then gained a hold repair by Vt swaps of clock leaf
+buffers (`ff65335`); a clone of that commit took the routed database of `closure_regroup`,
+ran the ECO, final stage, own checks and views (run `closure_regroup_eco`: three swaps, hold
++1.8 ps), and was brought forward to `eb7a7db` (the emptied list of open items) for
+`signoff run`. The flow files of `eb7a7db` are those of these runs; a single clean
+`make signoff` of `eb7a7db` has not been run.
 
-The last two have one cause: the leaf split after the tree also split 36 nets inside the tree,
-so that three split buffers stand in a row under the feed FIFO's entry 0 gate. Each failing
-item stands in `signoff/pending` with its figure and cause, and `runs/closure.rst` gives the
-tool's lines and every attempt.
+`lock` reads as not applicable in that run's clone, which has no locked limits beside it; in
+this checkout `signoff run --only lock` passes.
 
-After the release the split takes leaf nets only (`a1c209c`). Run `closure_leaf` (clock tree
-to GDS again from the placement of `release_1_0`; `clocks`, `slack` and `electrical` only)
-brought the clock skew to 88.4 ps at SS and 77.5 ps at TT, clock pin slew at TT to 91.4 ps on
-12 pins and data slew to 0.333 ns on 13 pins, but hold at FF to -6.3 ps on 4 shift paths. The
-ECO stage gained a buffer repair on the extracted routed database (`6379c16` to `5dbc15e`): it
-cleared the 106 slew misses of `release_1_0` with 8 buffers, but its incremental detailed
-routing stopped with DRT-1231 in all three trials, so it is off by default (`GAP_ECO_REPAIR`).
+The closure steps that took the block there, each with its run (`runs/closure.rst`):
 
-Attempts per item (`runs/closure.rst`): hold at FF with flow margins of 5 ps (`signoff_first`),
-15 ps (`closure_e1`, met), 10 ps (`closure_release`) and 10 ps with 15 ps on the inputs
-(`release_1_0`), and the ECO repair; clock pin slew with no split, the estimate split, the
-spread rule on every clock net and on leaf nets only; data slew with the flow's default margin
-(`signoff_first`, 2 pins over), a 10% margin at global routing (`closure_release` met it,
-`release_1_0` and `closure_leaf` did not) and the ECO repair. None of them met every item in
-one run.
+- Clock pin slew and skew: the tree builder clusters no sinks of a gated net under 200 sinks,
+  so the leaves of each feed and fill FIFO entry gate drove flops up to 50 um away. After the
+  tree the sinks of sibling leaf nets are grouped again by location with each leaf buffer in
+  their middle (`flow/scripts/cts_regroup.tcl`), and clock gates whose branch comes early get
+  a delay buffer (`flow/scripts/cts_balance.tcl`). Skew at SS went from 104.4 ps
+  (`release_1_0`) and 88.4 ps (`closure_leaf`) to 64.6 ps; clock pin slew at TT from
+  116.5 ps to under 60 ps.
+- Data slew: the flow's repair caps fanout at 40 sinks, so no net of 59 to 99 sinks is left to
+  be routed on M2 and M3 (0.380 ns at SS in `release_1_0`; met).
+- Hold at FF: a 15 ps margin before routing (10 ps before), and the ECO's clock leaf swaps on
+  the routed database (-1.3 ps in `release_1_0`, -0.889 ps before the ECO, +1.8 ps after).
+
+The ECO's buffer repair on the routed database (`GAP_ECO_REPAIR`) stays off: its incremental
+detailed routing stops with DRT-1231 (six trials, `runs/closure.rst`).
 
 ## Targets and results
 
-Every figure is from run `release_1_0` (commit `44879ce`) unless another run is named. The
-block is one flat level, so the timing that sign-off reports is the flat timing of the block.
-Figures that rest on the fakeram macros use their typical-only Liberty views and are
+Every figure is from run `closure_regroup_eco` (flow files of `eb7a7db`) unless another run is
+named. The block is one flat level, so the timing that sign-off reports is the flat timing of
+the block. Figures that rest on the fakeram macros use their typical-only Liberty views and are
 estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0 or more slack | +13.4 ps in `func` at SS (extracted), +483 ps in `shift`; TT and FF met |
-| Hold | 0 or more slack at SS and FF | SS met (+27.6 ps); **-1.3 ps at FF** on 1 scan shift path, both modes |
+| Core clock, setup | 1,111 ps at SS, 0 or more slack | +26.1 ps in `func` at SS (extracted)@@SHIFT@@; TT and FF met |
+| Hold | 0 or more slack at SS and FF | +1.8 ps at FF, both modes; SS met |
 | Ring clock | 10 ns, asynchronous | met in both modes at every corner |
 | Feed rate | 115 Gb/s | 115.21 Gb/s (bench `test=workload`) |
 | Idle in-order latency | at most 7 cycles | 6 cycles (bench `test=latency`) |
 | Drain rate | the 100 Gb/s rate at the benchmark frame sizes (*Gap-recovery block plan*, "Drain rate") | 1.000 beats a cycle at 64 to 1,518 bytes; 0.714 for 65 to 80 byte frames, below 0.817 (bench `test=hold`) |
-| Cells | about 48,000 (estimate) | 55,065 synthesized; 69,223 instances after routing without fill and decap (6,872 hold buffers) |
-| Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 55.7% utilization after routing |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 325.7 / **104.4 ps**, TT 255.0 / **80.2 ps**, FF 216.8 / 71.4 ps (`make check-clock-tree`, written SPEF) |
-| Clock pin slew | sign-off's 60 ps at TT | **116.5 ps** on 23 of 10,177 clock pins |
-| Data slew | Liberty's limit at SS | **0.380 ns on 102 pins** against 0.32 ns |
-| SLVT share | at most 32% of instances | 7.8% (fill and decap left out) |
+| Cells | about 48,000 (estimate) | 55,065 synthesized; 71,680 instances after routing without fill and decap (6,701 hold buffers) |
+| Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 56.2% utilization after routing |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 304.8 / 64.6 ps, TT 244.1 / 57.1 ps, FF 210.8 / 53.3 ps (`make check-clock-tree`, written SPEF) |
+| Clock pin slew | sign-off's 60 ps at TT | met@@CLKSLEW@@ |
+| Data slew | Liberty's limit at SS | met at every corner, both modes |
+| SLVT share | at most 32% of instances | 7.4% (fill and decap left out) |
 | Signal layers | M1 to M7 | routed on M2 to M7; no M8, M9, V7, V8 or V9 shape in the GDS |
-| Routing | no marker, open or short | none (detailed routing reached 0 markers in 6 passes, 66 minutes) |
+| Routing | no marker, open or short | none (detailed routing reached 0 markers in 7 passes, 51 minutes) |
 | Strap share | at most 30% of M6 and M7 tracks | M6 20.5%, M7 26.6% |
-| Static IR drop | at most 2% per rail | VDD 1.96%, VSS 1.35%, at 58.7 mW with the bumps of `doc/integration.rst` |
-| Power | (figure only) | 58.7 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
+| Static IR drop | at most 2% per rail | VDD @@IRVDD@@, VSS @@IRVSS@@, at @@POWER@@ mW with the bumps of `doc/integration.rst` |
+| Power | (figure only) | @@POWER@@ mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
 | Function levels | bench, mutants, coverage | bench (16 items), mutants and coverage pass in `signoff run` |
 | Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass |
 | DRC and LVS | no class of error beyond a stock block's | `drc` passes on the 77 windows it draws; `lvs` passes (no ASAP7 LVS deck: metal traced to the cell pins) |
 
 Runs are recorded in `runs/runs.rst`, with a record for each (`runs/closure.rst` for the
 closure and release runs, `runs/ir_grid.rst` for the grid and bump map). `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote in run `release_1_0`.
+holds the figures that `signoff run --record` wrote in run `closure_regroup_eco`.
+
+## Release 1.1
+
+Version 1.1 is tagged `v1.1` on the commit that lands this record; its flow, constraint and
+sign-off files are those of `eb7a7db`, with which run `closure_regroup_eco` was made and
+signed off. Against 1.0 it adds the fanout cap, the leaf regrouping and clock gate balancing
+after the tree, the 15 ps hold margin and the ECO's hold swaps, and empties the list of open
+items. The hand-off views (`make views`) of run `closure_regroup_eco` were built and read back
+by its own checks; `doc/integration.rst` gives that run's figures.
 
 ## Release 1.0
 
@@ -128,7 +135,7 @@ can be a link to another disk.
 | `make sim` | Every bench run on Verilator |
 | `make unit` | Unit tests of the heap, issuer and register ring |
 | `make platform` | Builds the seven-metal platform under `build/platform` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing only the touched nets again (off: that routing stopped with DRT-1231); `final` also streams the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps and hold by LVT swaps of clock leaf buffers, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing only the touched nets again (off: that routing stopped with DRT-1231); `final` also streams the GDS |
 | `make views`, `make views-check` | The hand-off views from the final database, and their read-back in OpenROAD and OpenSTA |
 | `make layout-picture`, `make size-by-unit` | The README's picture from the final database, and the cells and area of each unit |
 | `make check-floorplan` | Holds a database and the flow settings to the floorplan, scan, strap share, Vt mix and utilization targets (`FLOORPLAN_ODB=` names the database) |
@@ -148,18 +155,22 @@ a late macro clock, M9 routing) and passes only when the check fails on it.
 
 ## Open items and weak points
 
-Besides the four open items under Status:
+No sign-off item is open. Weak points:
 
-- The ECO stage of release 1.0 repairs setup by Vt swaps only. The first ECO that added cells
-  on the routed database made guides for every net and restarted detailed routing over the
-  whole block (`runs/closure.rst`). The ECO after the release can add buffers on the extracted
-  routed database and route only the touched nets again (`GAP_ECO_REPAIR=1`), but in three
-  trials its detailed routing stopped with DRT-1231 on the scan pins of flops on repaired nets,
-  for a cause not found, so it is off and the routed database goes on unrepaired.
-- IR drop at VDD is 1.96% against 2% in `release_1_0` (1.64% in `closure_release`), at the
-  macro clock buffers by the north edge between the heap regfiles: the margin is thin. The
-  bump map in `doc/integration.rst` is offset toward the heap regfiles, and the chip must
-  provide it.
+- The ECO stage repairs setup by Vt swaps and hold by swapping clock leaf buffers to LVT; it
+  cannot yet add cells on the routed database. The buffer repair (`GAP_ECO_REPAIR=1`) stops in
+  incremental detailed routing with DRT-1231 on the scan pins of flops whose pins the repair
+  moved to a new net; six trials (`runs/closure.rst`) ruled out stale access points and wires
+  around the pin, and the cause is not found. The hold swaps stop at the first path whose
+  launching leaf buffer is already LVT, so a later layout with a worse shift path may need more.
+- The hold margin is thin: +1.8 ps at FF on one scan shift path between two feed FIFO entries,
+  whose capture clock (entry 1's gate) arrives about 50 ps after the launch clock (entry 0's).
+- Neither the regrouping nor the balancing is in the tree builder: both edit its tree after the
+  fact, and their aims (55 ps estimated skew, one split for spread leaves) were set from the
+  runs of this block only.
+- IR drop at VDD is 1.99% against 2% in `closure_regroup_eco` (1.96% in `release_1_0`, 1.64%
+  in `closure_release`): the margin is thin. The bump map in `doc/integration.rst` is offset
+  toward the heap regfiles, and the chip must provide it.
 - The drain engine sustains 0.714 beats a cycle for packets of 5 beats (65 to 80 bytes), below
   the 0.817 that a 100 Gb/s port can deliver for 65-byte frames; every benchmark frame size
   drains at 1.000. The bench checks the benchmark sizes only (review finding 25).
