@@ -7,12 +7,11 @@ decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, cloc
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-The release figures come from run ``release_1_0`` (*Closure runs*, and the table in *Runs*),
-one ``make signoff`` of release 1.0 (commit ``44879ce``, RTL of ``8e1ae74``). That run left
-data slew, hold at FF, clock pin slew and clock skew open, so the block is not signed off. The
-outline, pins, clock tree, port arrivals, scan chains, power and open items below are from
-that run unless another run is named. Figures that rest on the macros' typical-only Liberty
-views are marked as estimates.
+The release figures come from run ``closure_regroup_eco`` (*Closure runs*, and the table in
+*Runs*), the layout of release 1.1 (flow files of commit ``eb7a7db``, RTL of ``8e1ae74``),
+which sign-off passed in full. The outline, pins, clock tree, port arrivals, scan chains and
+power below are from that run unless another run is named. Figures that rest on the macros'
+typical-only Liberty views are marked as estimates.
 
 Outline
 -------
@@ -30,23 +29,23 @@ outline; ``make check-floorplan`` fails if the flow sizes the core from the netl
      - Source
    * - Die
      - 237.589 x 150.113 um (35,665 um\ :sup:`2`), the outline frozen at RTL freeze
-     - ``release_1_0`` database
+     - ``closure_regroup_eco`` database
    * - Core
      - 233.226 x 145.530 um, 2.16 um inside the die on the west and south, 2.20 um on the east
        and 2.42 um on the north (the rows end on the site grid)
-     - ``release_1_0`` database
+     - ``closure_regroup_eco`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
    * - Utilization
-     - 55.7% after routing, without fill and decap
-     - ``release_1_0``
+     - 56.2% after routing, without fill and decap
+     - ``closure_regroup_eco``
    * - Macros
      - ten, inside the core
-     - ``release_1_0`` database
+     - ``closure_regroup_eco`` database
    * - Metal
      - M1 to M7, nothing on M8, M9, V7, V8 or V9
-     - ``release_1_0``, ``make check-gds``
+     - ``closure_regroup_eco``, ``make check-gds``
 
 The block is a rectangle. Signals are routed on M2 to M7 and the power grid
 uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
@@ -70,7 +69,7 @@ perpendicular to the edge.
      - Ports
      - Layer
      - Region (um along the edge)
-     - Placed in ``release_1_0`` (um)
+     - Placed in ``closure_regroup_eco`` (um)
    * - west
      - ``feed_*`` (147 pins)
      - M4
@@ -133,52 +132,53 @@ from an ideal edge at the clock pin to every register and macro clock pin.
    * - ``clk``
      - SS
      - 10,025
-     - 221.3
-     - 253.1
-     - 325.7
-     - **104.4**
+     - 240.3
+     - 261.8
+     - 304.8
+     - 64.6
    * - ``clk``
      - TT
      - 10,025
-     - 174.7
-     - 197.7
-     - 255.0
-     - **80.2**
+     - 187.0
+     - 204.5
+     - 244.1
+     - 57.1
    * - ``clk``
      - FF
      - 10,025
-     - 145.3
-     - 167.2
-     - 216.8
-     - 71.4
+     - 157.4
+     - 173.0
+     - 210.8
+     - 53.3
    * - ``ring_clk``
      - SS
      - 164
-     - 73.3
-     - 79.0
-     - 84.2
-     - 10.9
+     - 72.8
+     - 79.1
+     - 86.1
+     - 13.3
    * - ``ring_clk``
      - TT
      - 164
      - 58.0
-     - 63.4
-     - 68.0
-     - 10.0
+     - 63.3
+     - 69.4
+     - 11.5
    * - ``ring_clk``
      - FF
      - 164
-     - 49.4
-     - 55.0
-     - 59.6
-     - 10.2
+     - 49.7
+     - 54.6
+     - 60.4
+     - 10.7
 
-These figures are from run ``release_1_0``, timed on the written SPEF of each corner. The
-specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at every
-corner; the skew at SS and TT is over it (see the open items). The latest sinks lie under the
-feed FIFO's entry 0 gate (274.1 to 325.7 ps at SS). Run ``closure_release`` read 262.8 ps and
-61.3 ps at SS. The figures first given for ``signoff_first`` (203.9 ps at SS) were timed on the
-extraction held in the session and read about 60 ps low.
+These figures are from run ``closure_regroup_eco``, timed on the written SPEF of each corner.
+The specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at
+every corner. The latest sinks lie under the feed FIFO's entry 6 gate and the earliest under the
+hold buffer's store gate. After the tree the flow groups the sinks of sibling leaf nets again
+and puts delay buffers before the clock gates whose branches come early (*Gap-recovery block
+plan*, section "Floorplan and clocking"); run ``release_1_0``, without them, read 325.7 ps and
+104.4 ps at SS.
 
 The port budgets below count from the mean clock arrival at the registers next to the ports,
 not from the clock pin. Sign-off measures that arrival with the SDC's driving cell
@@ -196,36 +196,36 @@ not from the clock pin. Sign-off measures that arrival with the SDC's driving ce
      - Allowed (ps)
    * - ``clk``
      - SS
-     - 271.6
-     - 22.4
+     - 280.3
+     - 16.0
      - 55.6
    * - ``clk``
      - TT
-     - 208.6
-     - 18.3
+     - 215.4
+     - 12.8
      - 55.6
    * - ``clk``
      - FF
-     - 174.0
-     - 17.0
+     - 179.7
+     - 11.0
      - 55.6
    * - ``ring_clk``
      - SS
-     - 89.7
-     - 5.4
+     - 90.4
+     - 5.9
      - 500
    * - ``ring_clk``
      - TT
-     - 70.2
+     - 70.4
      - 5.0
      - 500
    * - ``ring_clk``
      - FF
-     - 59.4
-     - 5.3
+     - 59.2
+     - 4.7
      - 500
 
-All figures are from ``release_1_0``. To keep the port budgets, the registers of the A/B
+All figures are from ``closure_regroup_eco``. To keep the port budgets, the registers of the A/B
 arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
 same time as the block's port registers do, which is the mean arrival in this table after the
 edge at the block's ``clk`` pin.
@@ -419,7 +419,7 @@ flow swaps the flops for scan flops after synthesis, so the synthesized netlist 
      - as shifted in
      - passed
 
-All figures are from ``release_1_0``. The shift test is ``scripts/scan_shift_sim.py`` (``make
+All figures are from ``closure_regroup_eco``. The shift test is ``scripts/scan_shift_sim.py`` (``make
 scan-sim``), which writes the netlist of a database, shifts a pattern through every chain and
 compares what comes out. Your test pattern generator should read the chain order and polarity
 from the netlist of the layout that you place, not from this table.
@@ -462,25 +462,25 @@ out.
      - Power (mW)
      - Note
    * - Clock network
-     - 5.09
+     - 4.94
      -
    * - Registers
-     - 4.20
+     - 4.19
      -
    * - Combinational logic
-     - 2.55
+     - 2.58
      -
    * - Macros
      - 46.87
      - estimate
    * - Total
-     - 58.70
+     - 58.57
      - estimate, 1.50 mW of it leakage
    * - Energy over the workload
-     - 2,172 nJ
+     - 2,167 nJ
      - estimate
 
-All figures are from ``release_1_0``. The macro figure is the sum of the macros' typical-only
+All figures are from ``closure_regroup_eco``. The macro figure is the sum of the macros' typical-only
 Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
 256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
 is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
@@ -581,39 +581,16 @@ boundary SDC needs no sign-off helper.
 Open items
 ----------
 
-The block is not signed off. These items of ``signoff/pending`` and of the project's own clock
-tree check were open after run ``release_1_0``.
+No sign-off item is open: ``signoff run`` passed on run ``closure_regroup_eco`` with an empty
+``signoff/pending``, and the project's own checks passed on the same layout. Points for chip
+integration:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 44
-
-   * - Item
-     - Figure in ``release_1_0``
-     - Cause and next step
-   * - Data slew, both modes, every corner
-     - 0.380 ns at SS against 0.32 ns on 102 pins (0.405 ns on 106 pins at FF)
-     - Three nets of 59 to 99 sinks, each driven by one placement buffer and routed on M2 and
-       M3. A buffer repair on the routed database cleared them in a trial, but could not be
-       routed (*Closure runs*).
-   * - Hold, ``func`` and ``shift`` at FF
-     - -1.3 ps on 1 of 21,482 endpoints
-     - A scan shift path between two feed FIFO entries; it does not involve a port, and it is
-       timed in ``func`` because the shift path exists there too.
-   * - Clock pin slew at TT
-     - 116.5 ps against 60 ps on 23 of 10,177 clock pins
-     - Under the feed FIFO's entry 0 gate, where the leaf split after the tree also split the
-       nets inside the tree. The split now takes leaf nets only.
-   * - Clock skew at SS and TT
-     - 104.4 ps at SS and 80.2 ps at TT against 80 ps
-     - The same cause as the clock pin slew. The insertion delay (325.7 ps at SS) is within
-       350 ps, and the port registers are within 22.4 ps of their mean arrival.
-
-Other open points:
-
-- IR drop at VDD is 1.96% against 2% in ``release_1_0``, at the macro clock buffers by the
-  north edge between the heap regfiles: the bump map above must be provided by the chip, and
-  the chip's budget must leave that share to the block.
+- The hold margin is thin: +1.8 ps at FF on one scan shift path between two feed FIFO entries
+  (both modes). It is inside the block and involves no port; the port registers are within
+  16.0 ps of their mean clock arrival at SS.
+- IR drop at VDD is 1.99% against 2% in ``closure_regroup_eco`` (1.96% in ``release_1_0``): the
+  bump map above must be provided by the chip, and the chip's budget must leave that share to
+  the block.
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
   the 100 Gb/s rate for 65-byte frames. The benchmark frame sizes drain at one beat a cycle.
 - ``feed_ingress`` and ``fill_ingress`` repeat about 70 lines that one shared module could
@@ -623,6 +600,6 @@ Other open points:
   the measured count by unit in its section "Sizes and margins".
 - Every timing, power and IR figure that involves the macros rests on their typical-only views
   and is an estimate.
-- DRC was judged on 77 of the 384 windows that the deck draws, and the markers of 17 rules that
-  stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS traced the metal to
+- DRC was judged on 77 of the 384 windows that the deck draws, and the markers of the rules that
+  stock blocks also break were not judged (16 rules in ``closure_regroup_eco``). ASAP7 has no LVS deck, so LVS traced the metal to
   the cell pins and extracted no device.

@@ -557,4 +557,55 @@ The ECO session, on the extracted routed database:
 The swaps moved neither the earliest nor the latest clock pin: the clock tree check read the
 same insertion delay and skew as before them at all three corners.
 
-@@SIGNOFF@@
+``signoff run`` in full on that build (started 22:38, 59 minutes, most of it the ``rtl``
+check), with ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   figures: bench_feed_gbps=115.21 bench_idle_latency_cycles=6 synth_cells=55055 die_area_um2=35665 core_area_um2=33941 cell_area_um2=8962.4 wire_length_um=5.0903e+05 power_mw=58.571 period_ns=1.111 setup_slack_ns=0.026124 hold_slack_ns=0.001783 timed_endpoints=43546 exceptions=16 excepted_endpoints=4504 max_delays_ns=1.111
+   SIGNOFF PASS gap_recovery: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Figures of that run against ``release_1_0``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``release_1_0``
+     - ``closure_regroup_eco``
+   * - Setup, ``func`` at SS
+     - +13.4 ps
+     - +26.1 ps
+   * - Hold at FF, both modes
+     - -1.3 ps on 1 endpoint
+     - +1.8 ps
+   * - Clock pin slew at TT (sign-off)
+     - 116.5 ps on 23 pins over 60 ps
+     - 47.6 ps worst
+   * - Clock skew, sign-off's reading
+     - not recorded
+     - 63.0 ps; port registers within 16.0 ps of their mean
+   * - Data slew
+     - 0.380 ns at SS on 102 pins
+     - met
+   * - Static IR drop, VDD / VSS
+     - 1.96% / 1.35%
+     - 1.99% / 1.35%
+   * - Power at TT on the workload
+     - 58.7 mW
+     - 58.6 mW
+   * - Cell area; utilization after routing
+     - 8,790.2 um\ :sup:`2`; 55.7%
+     - 8,962.4 um\ :sup:`2`; 56.2%
+   * - Instances without fill and decap; SLVT share
+     - 69,223; 7.8%
+     - 71,680; 7.4%
+
+``lock`` is not applicable in a clone that has no locked limits beside it; in the project's
+checkout ``signoff run --only lock`` passes. ``make signoff`` has not been run once, from
+nothing, on the flow files of ``eb7a7db``: the layout signed off comes from two clones as
+above, and each stage ran on files of that content.

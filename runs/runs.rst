@@ -178,8 +178,19 @@ of ``8e1ae74``.
      - 0 at global routing
      - 0 router markers; deck clean in 77 of 384 windows
      - clock skew 64.6 ps at SS; data slew and clock pin slew met
+   * - ``closure_regroup_eco``
+     - ``8e1ae74``
+     - ECO to full sign-off on the routed database of ``closure_regroup`` (``ff65335``,
+       sign-off at ``eb7a7db``): ``SIGNOFF PASS``
+     - +26.1
+     - 0.0
+     - +1.8 at FF
+     - 0 at global routing
+     - 0 router markers; deck clean in 77 of 384 windows
+     - 71,680 instances, 56.2% utilization; clock skew 64.6 ps at SS; clock pin slew 47.6 ps;
+       IR drop 1.99% / 1.35%
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
 ``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release
-run and the ECO trials).
+runs, the clock tree trials and the ECO trials).

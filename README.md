@@ -27,7 +27,7 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 The block is **signed off**: `signoff run` in full (both modes, every corner) ended
 `SIGNOFF PASS` on the layout of run `closure_regroup_eco`, with no open item in
-`signoff/pending` (@@VERDICT@@). The project's own checks on that layout all pass, the clock
+`signoff/pending` (27 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults and record). The project's own checks on that layout all pass, the clock
 tree check among them (skew 64.6 ps at SS, 57.1 ps at TT and 53.3 ps at FF against 80 ps).
 
 How that layout was made (`runs/closure.rst`, "Run closure_regroup"): one
@@ -71,8 +71,8 @@ estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0 or more slack | +26.1 ps in `func` at SS (extracted)@@SHIFT@@; TT and FF met |
-| Hold | 0 or more slack at SS and FF | +1.8 ps at FF, both modes; SS met |
+| Core clock, setup | 1,111 ps at SS, 0 or more slack | +26.1 ps in `func` at SS (extracted), +252.3 ps in `shift`; TT and FF met |
+| Hold | 0 or more slack at SS and FF | +1.8 ps at FF, both modes; +29.8 ps at SS, +16.5 ps at TT |
 | Ring clock | 10 ns, asynchronous | met in both modes at every corner |
 | Feed rate | 115 Gb/s | 115.21 Gb/s (bench `test=workload`) |
 | Idle in-order latency | at most 7 cycles | 6 cycles (bench `test=latency`) |
@@ -80,14 +80,14 @@ estimates.
 | Cells | about 48,000 (estimate) | 55,065 synthesized; 71,680 instances after routing without fill and decap (6,701 hold buffers) |
 | Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 56.2% utilization after routing |
 | Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 304.8 / 64.6 ps, TT 244.1 / 57.1 ps, FF 210.8 / 53.3 ps (`make check-clock-tree`, written SPEF) |
-| Clock pin slew | sign-off's 60 ps at TT | met@@CLKSLEW@@ |
+| Clock pin slew | sign-off's 60 ps at TT | met: 47.6 ps worst |
 | Data slew | Liberty's limit at SS | met at every corner, both modes |
 | SLVT share | at most 32% of instances | 7.4% (fill and decap left out) |
 | Signal layers | M1 to M7 | routed on M2 to M7; no M8, M9, V7, V8 or V9 shape in the GDS |
 | Routing | no marker, open or short | none (detailed routing reached 0 markers in 7 passes, 51 minutes) |
 | Strap share | at most 30% of M6 and M7 tracks | M6 20.5%, M7 26.6% |
-| Static IR drop | at most 2% per rail | VDD @@IRVDD@@, VSS @@IRVSS@@, at @@POWER@@ mW with the bumps of `doc/integration.rst` |
-| Power | (figure only) | @@POWER@@ mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
+| Static IR drop | at most 2% per rail | VDD 1.99%, VSS 1.35%, at 58.6 mW with the bumps of `doc/integration.rst` |
+| Power | (figure only) | 58.6 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
 | Function levels | bench, mutants, coverage | bench (16 items), mutants and coverage pass in `signoff run` |
 | Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass |
 | DRC and LVS | no class of error beyond a stock block's | `drc` passes on the 77 windows it draws; `lvs` passes (no ASAP7 LVS deck: metal traced to the cell pins) |
@@ -146,7 +146,8 @@ can be a link to another disk.
 
 `bash .ci/run` from a clean clone with an empty `HOME` took 18 minutes 4 seconds on all 15
 threads of a quiet machine (14 of 14 steps passed, commit `b689906`), within its 20-minute aim,
-and 22 minutes 9 seconds with `CI_THREADS=7` beside a layout run.
+and 21 minutes 23 seconds with `CI_THREADS=7` beside a sign-off run (14 of 14, commit
+`1b2419f`; the commits after it change records and documents only).
 
 Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
 (a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, an M8 box,
