@@ -27,8 +27,9 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 The block is **signed off**: `signoff run` in full (both modes, every corner) ended
 `SIGNOFF PASS` on the layout of run `closure_regroup_eco`, with no open item in
-`signoff/pending` (27 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults and record). The project's own checks on that layout all pass, the clock
-tree check among them (skew 64.6 ps at SS, 57.1 ps at TT and 53.3 ps at FF against 80 ps).
+`signoff/pending` (27 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults and record). The project's own checks on that layout all pass, the clock tree check
+among them (skew 64.6 ps at SS, 57.1 ps at TT and 53.3 ps at FF against 80 ps).
 
 How that layout was made (`runs/closure.rst`, "Run closure_regroup"): one
 `make signoff FLOW_CORES=8 SIGNOFF_JOBS=8` from a clean clone of `e68dd7b` with an empty `HOME`
@@ -53,7 +54,7 @@ The closure steps that took the block there, each with its run (`runs/closure.rs
   their middle (`flow/scripts/cts_regroup.tcl`), and clock gates whose branch comes early get
   a delay buffer (`flow/scripts/cts_balance.tcl`). Skew at SS went from 104.4 ps
   (`release_1_0`) and 88.4 ps (`closure_leaf`) to 64.6 ps; clock pin slew at TT from
-  116.5 ps to under 60 ps.
+  116.5 ps on 23 pins to 47.6 ps at worst.
 - Data slew: the flow's repair caps fanout at 40 sinks, so no net of 59 to 99 sinks is left to
   be routed on M2 and M3 (0.380 ns at SS in `release_1_0`; met).
 - Hold at FF: a 15 ps margin before routing (10 ps before), and the ECO's clock leaf swaps on
