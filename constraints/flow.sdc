@@ -12,17 +12,26 @@ unset_case_analysis [get_ports scan_en]
 # Hold clock pin edges under the sign-off limit of 60 ps at TT, which is about 70 ps at SS.
 set_max_transition 70 -clock_path [all_clocks]
 
-# Hold margin on the clk input ports, for the flow only. Sign-off times one corner a session and
-# counts each port budget from the register clock pin nearest that corner's mean arrival; the flow
-# repairs the slow and fast corners in one session, where the pin is chosen over both corners, and
-# detailed routing then moves the clock arrival of single registers. In run closure_release three
-# input pin registers of fill_tdata and feed_tdata read +0.02 ps of hold in the flow after routing
-# and -2.4 ps at FF in sign-off, with the 10 ps hold margin of the whole flow. Here their data may
-# arrive 15 ps earlier than the budget says, so that hold repair leaves 25 ps at these registers.
-# Setup budgets and sign-off's constraints (func.sdc, shift.sdc) are unchanged.
-set_input_delay {*}$core -min -15 $feed_in
-set_input_delay {*}$core -min -15 $fill_in
-set_input_delay {*}$core -min -15 [get_ports {out_tready snap_ready rewind_ready scan_in[*]}]
+# Hold margins of the flow by path class (ps, on top of the flow's HOLD_SLACK_MARGIN of 4 ps).
+# They come from the hold slack at FF that global routing's estimate gave in run release_1_1
+# against sign-off on the same endpoints (runs/hold_recovery.rst). Input ports read up to 11 ps
+# better in the flow than in sign-off, so their data may arrive 8 ps earlier than the budget
+# says. Macro data pins read up to 9 ps better, so their clock pins get 4 ps more hold
+# uncertainty. The ECO times the routed database without these margins, as sign-off does, and
+# sets ::gap_signoff_view before it reads this file.
+if {[info exists ::gap_signoff_view] && $::gap_signoff_view} {
+  set port_hold_margin 0
+  set macro_hold_margin 0
+} else {
+  set port_hold_margin 8
+  set macro_hold_margin 4
+}
+set_input_delay {*}$core -min -$port_hold_margin $feed_in
+set_input_delay {*}$core -min -$port_hold_margin $fill_in
+set_input_delay {*}$core -min -$port_hold_margin [get_ports {out_tready snap_ready rewind_ready scan_in[*]}]
+set_input_delay {*}$ring -min -$port_hold_margin [get_ports {ring_in_data[*] ring_in_valid scan_ring_in}]
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"]
+set_clock_uncertainty -hold [expr {10 + $macro_hold_margin}] $macro_clock_pins
 
 # Fanout limit of the flow's repair, as set before placement repair (flow/scripts/resize_pre.tcl).
 set_max_fanout 40 [current_design]

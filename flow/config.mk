@@ -74,11 +74,13 @@ export GAP_LEAF_SPAN_UM = 45
 # and 88.4 ps on the routed database.
 export GAP_SKEW_TARGET_PS = 55
 export GAP_BALANCE_CELL = BUFx2_ASAP7_75t_L
-# Detailed routing took 21 ps of setup back from global routing in the first full run. Sign-off's
-# hold at FF was 8 ps under the flow's in that run, and with a 10 ps margin it read -1.3 ps in run
-# release_1_0 and -6.3 ps in run closure_leaf, on scan shift paths, so the hold margin is 15 ps.
-# A hold margin of 15 ps took 8,347 buffers at the clock tree against 3,267 at 5 ps.
-export HOLD_SLACK_MARGIN = 15
+# Hold margin of the flow's repair at the tree and at global routing, for registers. Input ports
+# and macro data pins get more in the flow's constraints (flow.sdc). In run release_1_1 the
+# endpoints that global routing's estimate put within 3 ps of the old 15 ps margin read up to
+# 2.2 ps worse in sign-off on scan links and 2.6 ps on other register inputs, so 4 ps covers
+# them, and the ECO repairs what routing takes further (runs/hold_recovery.rst). The margin
+# of 15 ps took 8,559 hold buffers at the tree in that run.
+export HOLD_SLACK_MARGIN = 4
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10

@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+
+# Read the constraints again without the flow's own hold margins, as sign-off times them.
+set ::clock_tree_built 1
+set ::gap_signoff_view 1
+read_sdc $::env(GAP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and read them at both corners.
