@@ -88,6 +88,26 @@ layout-picture:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/layout_picture.py --odb $(FLOW_RESULTS)/6_final.odb \
 	  --bumps $(PROJECT_ROOT)/signoff/gap_recovery.bumps.toml --out $(PROJECT_ROOT)/runs/layout.png
 
+# Hold buffers by the path that each sits on, with sign-off's power per instance where a full
+# sign-off run has written it.
+HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_POWER ?= $(PROJECT_ROOT)/build/signoff/full/power/instances.tsv
+
+.PHONY: hold-buffers
+hold-buffers:
+	openroad -python -exit $(PROJECT_ROOT)/scripts/hold_buffers.py --odb $(HOLD_ODB) \
+	  $(if $(wildcard $(HOLD_POWER)),--power $(HOLD_POWER))
+
+# Hold slack of every endpoint at the fast corner, as the flow reads it at a stage (HOLD_STAGE,
+# on global routing run again, or on HOLD_SPEF), for scripts/hold_correlation.py.
+HOLD_STAGE ?= 5_1_grt
+HOLD_SPEF ?=
+
+.PHONY: hold-endpoints
+hold-endpoints:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/hold_endpoints.tcl RUN_LOG_NAME_STEM=hold_endpoints_$(HOLD_STAGE) \
+	  HOLD_STAGE=$(HOLD_STAGE) HOLD_SPEF=$(HOLD_SPEF)
+
 final-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_RESULTS)/6_final.odb IMAGE_PNG=$(FLOW_REPORTS)/final.png IMAGE_WIRES=1 \
 	  openroad -no_init -exit $(PROJECT_ROOT)/flow/scripts/place_image.tcl
