@@ -93,10 +93,19 @@ layout-picture:
 HOLD_ODB ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_POWER ?= $(PROJECT_ROOT)/build/signoff/full/power/instances.tsv
 
-.PHONY: hold-buffers
+.PHONY: hold-buffers hold-buffers-bad
 hold-buffers:
 	openroad -python -exit $(PROJECT_ROOT)/scripts/hold_buffers.py --odb $(HOLD_ODB) \
 	  $(if $(wildcard $(HOLD_POWER)),--power $(HOLD_POWER))
+
+# A hold buffer whose path cannot be traced must fail the count.
+hold-buffers-bad:
+	@mkdir -p $(PROJECT_ROOT)/build/hold_fault
+	openroad -python -exit $(PROJECT_ROOT)/tests/cases/hold_buffer_cut.py $(HOLD_ODB) $(PROJECT_ROOT)/build/hold_fault/cut.odb
+	! openroad -python -exit $(PROJECT_ROOT)/scripts/hold_buffers.py --odb $(PROJECT_ROOT)/build/hold_fault/cut.odb \
+	  > $(PROJECT_ROOT)/build/hold_fault/cut.log 2>&1
+	grep -q 'hold_buffers: FAIL .* not traced' $(PROJECT_ROOT)/build/hold_fault/cut.log
+	@echo "hold-buffers-bad: the cut hold buffer was caught"
 
 # Hold slack of every endpoint at the fast corner, as the flow reads it at a stage (HOLD_STAGE,
 # on global routing run again, or on HOLD_SPEF), for scripts/hold_correlation.py.

@@ -28,6 +28,8 @@ def is_hold(inst):
 
 
 def driver_of(net):
+    if net is None:
+        return None
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             return iterm

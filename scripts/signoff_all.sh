@@ -56,6 +56,23 @@ finish_signoff() {
 }
 check "signoff run" finish_signoff
 
+# hold buffers by path class, with the power that the sign-off run gave each
+check "hold buffers by path class" make --no-print-directory hold-buffers HOLD_ODB="${results}/6_final.odb"
+check "hold buffer count fails on a cut buffer" make --no-print-directory hold-buffers-bad HOLD_ODB="${results}/6_final.odb"
+
+# the release bars, once nothing is listed as open
+release_signoff() {
+  signoff run "${config}" -j "${jobs}" --release --out build/signoff/release >build/signoff/release.log 2>&1
+  local status=$?
+  tail -5 build/signoff/release.log
+  return "${status}"
+}
+if grep -q '^[^#[:space:]]' signoff/pending 2>/dev/null; then
+  echo "=== signoff: release bars not run, since signoff/pending lists open items"
+else
+  check "signoff run, release bars" release_signoff
+fi
+
 for name in "${failures[@]}"; do
   echo "failed: ${name}"
 done

@@ -1,0 +1,148 @@
+Hold repair recovery
+====================
+
+Release 1.1 met hold with 9,065 hold buffers, 12.6% of the block's instances. This record
+measures where they sit, why the flow placed them, and what release 1.2 changed at each cause.
+Every count in this record is from ``make hold-buffers`` (``scripts/hold_buffers.py``), and the
+correlation figures are from ``make hold-endpoints`` and ``scripts/hold_correlation.py``.
+
+Hold buffers of release 1.1
+---------------------------
+
+The database is the final one of run ``closure_regroup_eco``, the layout that release 1.1
+signed off (a clean ``make signoff`` of ``e641ef5`` gives the same figures). A hold buffer is a
+cell whose name starts with ``hold``, the prefix that the flow's hold repair gives. Each one is
+put in a class by the path that it sits on. The script walks back through the chain of hold
+buffers, and through plain buffers and inverters, to the pin that launches the path, and
+forward through the chain to the pins that it ends on:
+
+- a scan link, when every end is a scan input (``SI``) and the launch is a register. The link
+  is within one branch when both registers hang below the same clock gate (or both on the
+  ungated clock), found by walking up each clock pin through the tree to its first clock gate,
+- a scan link with functional loads, when the ends mix scan inputs and other pins,
+- an input port, when the launch is a port,
+- a functional path to a macro input, or to a register or output port, for the rest.
+
+Power is each instance's total power in sign-off's power check of that run (TT, the workload's
+activity). Area is the cell outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Class
+     - Buffers
+     - Area (um\ :sup:`2`)
+     - Power (mW)
+   * - Scan link, same branch
+     - 3,176
+     - 231.5
+     - 0.057
+   * - Scan link, other branch
+     - 823
+     - 60.0
+     - 0.021
+   * - Scan link with functional loads
+     - 493
+     - 35.9
+     - 0.018
+   * - Input port
+     - 1,317
+     - 96.0
+     - 0.243
+   * - Functional, macro input
+     - 1,231
+     - 89.7
+     - 0.029
+   * - Functional, register or output port
+     - 2,025
+     - 147.6
+     - 0.053
+   * - Total
+     - 9,065
+     - 660.8 (7.4% of the cell area)
+     - 0.421 (0.7% of 58.6 mW)
+
+The flow's log gives 6,195 hold buffers at the clock tree and 506 at global routing, 6,701 in
+all. The databases hold 8,559 after the tree (``4_1_cts.odb``) and 9,065 after global routing,
+numbered without a gap (``hold9146`` to ``hold17704`` after the tree). No later stage adds or
+removes one, so the 2,364 that the log misses were all placed at the tree. The repair's progress
+table in that log falls twice, from 1,819 buffers to 10 at iteration 780 and from 537 to 12 at
+iteration 1,170. ``RepairHold::repairEndHold`` in the installed OpenROAD sets its buffer count
+to zero whenever it takes back an insertion that broke the setup margin, so the closing
+``RSZ-0032`` line counts only what was inserted after the last such take-back
+(1,819 + 537 + 6,195 + 8 between progress lines = 8,559). 5,838 of the 9,065 buffers are the
+first of their chain, so a repaired path carries 1.55 buffers on average.
+
+Flow and sign-off hold at FF
+----------------------------
+
+The ECO session times the extracted routed database with both corners loaded. On the final
+database of ``closure_regroup_eco`` its hold slack at FF equals sign-off's on every endpoint to
+0.01 ps (the worse of ``func`` and ``shift``, 21,482 endpoints), with one exception. Every input
+port of ``clk`` reads 19.2 ps worse in the flow than in sign-off: 15 ps is the margin that the
+flow's constraints gave those ports, and 4.2 ps comes from the port budget's reference pin,
+which the flow picks over both corners and sign-off at FF alone. The extracted reading is
+therefore not where the flow and sign-off part. They part between the estimate on which the
+flow repairs hold (placement wires at the tree, global routes at global routing) and the routed,
+extracted wires.
+
+To measure that, global routing was run again on the database that global routing saved, and
+the flow's hold slack at FF read on its estimate, endpoint by endpoint, against sign-off's on the
+final layout. The population that matters is the set of endpoints that the repair left near its
+margin, here those that the flow read under 18 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 8 8 8 8
+
+   * - Class (flow under 18 ps)
+     - Endpoints
+     - > 0 ps lower
+     - > 2 ps
+     - > 4 ps
+     - > 6 ps
+     - > 8 ps
+   * - Scan link, same branch
+     - 1,845
+     - 1,422
+     - 22
+     - 0
+     - 0
+     - 0
+   * - Scan link, other branch
+     - 100
+     - 27
+     - 13
+     - 5
+     - 2
+     - 2
+   * - Functional, register
+     - 184
+     - 2
+     - 1
+     - 0
+     - 0
+     - 0
+   * - Functional, macro input
+     - 80
+     - 35
+     - 26
+     - 10
+     - 3
+     - 1
+   * - Input port (with the 15 ps margin)
+     - 68
+     - 9
+     - 4
+     - 3
+     - 1
+     - 0
+
+Routing costs a scan link within one branch about 1.5 ps (at most 2.2 ps near the margin).
+Links between branches move by up to 15 ps near the margin, as their clocks part at a clock
+gate and the two branches are routed apart. Macro data pins lose up to 9 ps near the margin
+(38 ps at worst over every macro pin); that cause was not traced. On input ports the flow's
+reading with the 15 ps margin was at worst 7 ps too good, so the ports need about 11 ps of their
+own beside the flow's margin. The blanket 15 ps margin of release 1.1 therefore paid, on the
+9,600 same-branch scan links, for the spread of the other classes.
