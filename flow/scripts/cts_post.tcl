@@ -20,8 +20,8 @@ proc gap_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Buffers of the tree under a root net that drive only flop clock pins,
-# without passing a clock gate: {buffer ...}
+# Buffers of the tree under a root net that drive only flop and lockup latch
+# clock pins, without passing a clock gate: {buffer ...}
 proc gap_leaf_buffers {root} {
   set leaves {}
   set todo [list $root]
@@ -43,7 +43,7 @@ proc gap_leaf_buffers {root} {
             if {[$sink isOutputSignal]} {
               continue
             }
-            if {[regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+            if {[regexp {^(SDF|DFF|DLL)} [[[$sink getInst] getMaster] getName]]} {
               incr flops
             } else {
               incr others
