@@ -96,7 +96,7 @@ def trace_chains(ports, instances, aliases):
 
     chains = []
     for out_port in outputs:
-        net, flops, inversions = out_port, 0, 0
+        net, flops, lockups, inversions = out_port, 0, 0, 0
         while net not in inputs:
             if net not in drivers:
                 fail(f"{out_port}: net {net} has no driver")
@@ -106,6 +106,10 @@ def trace_chains(ports, instances, aliases):
                 flops += 1
                 inversions += 1
                 net = pins["SI"]
+            elif master.startswith("DLLx"):
+                # a lockup latch, open while its clock is low, holds the bit for half a cycle
+                lockups += 1
+                net = pins["D"]
             elif master == "assign" or re.match(r"^(BUF|HB)", master):
                 net = pins["A"]
             elif re.match(r"^(INV|CKINV)", master):
@@ -115,7 +119,7 @@ def trace_chains(ports, instances, aliases):
                 fail(f"{out_port}: the chain passes through {name} ({master})")
             if flops > 100000:
                 fail(f"{out_port}: the chain loops")
-        chains.append({"in": net, "out": out_port, "length": flops, "invert": inversions % 2})
+        chains.append({"in": net, "out": out_port, "length": flops, "lockups": lockups, "invert": inversions % 2})
     return chains
 
 
@@ -297,7 +301,7 @@ def main():
     if not chains:
         fail("the netlist has no scan outputs")
     for chain in chains:
-        print(f"traced {chain['in']} -> {chain['out']}: {chain['length']} flops", flush=True)
+        print(f"traced {chain['in']} -> {chain['out']}: {chain['length']} flops, {chain['lockups']} lockup latches", flush=True)
 
     # cut the netlist for a bad case
     if args.edit:
