@@ -9,6 +9,7 @@ import odb
 
 REMOVED_LAYERS = ["M8", "M9", "V7", "V8", "V9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
+LOCKUP = re.compile(r"^DLLx")
 TOLERANCE_UM = 0.5
 MAX_PLACED_UTILIZATION = 70.0
 # outline frozen at RTL freeze, given to the flow as fixed figures
@@ -251,7 +252,7 @@ def check_pins(block, macros, dbu):
 
 
 def forward(net):
-    """The SI pins and scan outputs that a net reaches through buffers and inverters."""
+    """The SI pins, lockup latch D pins and scan outputs that a net reaches through buffers and inverters."""
     found, todo, seen = [], [net], set()
     while todo:
         net = todo.pop()
@@ -265,6 +266,8 @@ def forward(net):
             master = iterm.getInst().getMaster().getName()
             if iterm.getMTerm().getName() == "SI":
                 found.append(("flop", iterm.getInst()))
+            elif iterm.getMTerm().getName() == "D" and LOCKUP.match(master):
+                found.append(("lockup", iterm.getInst()))
             elif BUFFERS.match(master):
                 todo += [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal()]
     return found
@@ -292,6 +295,25 @@ def backward(iterm):
     return None
 
 
+def branch(iterm):
+    """The clock gate or clock port above a clock pin, through the tree's buffers and inverters."""
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        if not BUFFERS.match(inst.getMaster().getName()):
+            return inst.getName()
+        net = inst.findITerm("A").getNet()
+    return None
+
+
 def feeds_one_flop(inst):
     net = inst.findITerm("QN").getNet()
     while net is not None:
@@ -311,7 +333,8 @@ def check_scan(block, require_chains):
     print("check_floorplan: scan")
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
-    plain = [inst for inst in flops if inst not in scan]
+    lockups = [inst for inst in flops if LOCKUP.match(inst.getMaster().getName())]
+    plain = [inst for inst in flops if inst not in scan and inst not in lockups]
     report(len(plain) == 4 and all(inst.getMaster().getName().startswith("DFFASRHQN") for inst in plain),
            f"{len(scan)} scan flops; {len(plain)} flops left out, which must be the four reset synchronizer flops: "
            + ", ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in plain[:6]))
@@ -325,21 +348,37 @@ def check_scan(block, require_chains):
         return
     report(len(stitched) == len(scan), f"{len(stitched)} of {len(scan)} scan flops are on a chain")
 
+    # A link between clock branches must pass a lockup latch clocked from the launching flop's branch.
     starts = [(f"scan_in[{index}]", "clk") for index in range(8)] + [("scan_ring_in", "ring_clk")]
-    on_chain, lengths = set(), []
+    on_chain, lengths, latched, crossings, bare, wrong = set(), [], set(), 0, [], []
     for port, clock in starts:
         bterm = block.findBTerm(port)
         step = forward(bterm.getNet()) if bterm else []
-        chain, clocks, end = [], set(), None
+        chain, clocks, end, latch = [], set(), None, None
         while True:
             flops_here = [item for kind, item in step if kind == "flop"]
             ports_here = [item.getName() for kind, item in step if kind == "port"]
-            if len(flops_here) + len(ports_here) != 1 or len(chain) > len(scan):
+            lockups_here = [item for kind, item in step if kind == "lockup"]
+            if len(flops_here) + len(ports_here) + len(lockups_here) != 1 or len(chain) > len(scan):
                 break
-            if ports_here:
-                end = ports_here[0]
+            if lockups_here and chain and latch is None:
+                latch = lockups_here[0]
+                step = forward(latch.findITerm("Q").getNet())
+                continue
+            if not flops_here:
+                end = ports_here[0] if ports_here and latch is None else None
                 break
             inst = flops_here[0]
+            if chain:
+                launch, capture = branch(chain[-1].findITerm("CLK")), branch(inst.findITerm("CLK"))
+                crossings += launch != capture
+                if latch is None and launch != capture:
+                    bare.append(f"{chain[-1].getName()} -> {inst.getName()}")
+                elif latch is not None and (launch == capture or branch(latch.findITerm("CLK")) != launch):
+                    wrong.append(latch.getName())
+            if latch is not None:
+                latched.add(latch.getName())
+                latch = None
             chain.append(inst)
             clocks.add(backward(inst.findITerm("CLK")))
             step = forward(inst.findITerm("QN").getNet())
@@ -352,6 +391,9 @@ def check_scan(block, require_chains):
                + (f", ends at {chain[-1].getName()}" if chain else ""))
     report(len(on_chain) == len(scan), f"{len(on_chain)} of {len(scan)} scan flops reached from the scan inputs")
     report(lengths and max(lengths) - min(lengths) <= 1, f"clk chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    report(not bare, f"{len(bare)} of {crossings} links between clock branches without a lockup latch {', '.join(bare[:3])}")
+    report(not wrong, f"{len(wrong)} lockup latches not clocked from the launching branch of a link between branches {' '.join(wrong[:3])}")
+    report(len(latched) == len(lockups), f"{len(latched)} of {len(lockups)} lockup latches on a chain link")
 
 
 def check_straps(db, block, dbu):

@@ -34,10 +34,11 @@ four-state-bad:
 	@echo "four-state-bad: the unreset register was caught"
 
 # layout checks on a faulty copy of the placed database
-LAYOUT_FAULTS := straps slvt utilization
+LAYOUT_FAULTS := straps slvt utilization lockup
 LAYOUT_FAULT_straps := M7: .* straps block
 LAYOUT_FAULT_slvt := instances are SLVT
 LAYOUT_FAULT_utilization := placed utilization
+LAYOUT_FAULT_lockup := links between clock branches without a lockup latch
 
 .PHONY: layout-checks-bad $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))
 layout-checks-bad: $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))

@@ -4,6 +4,7 @@
 #   straps       a second M7 strap beside every VDD strap, past 30% of the tracks
 #   slvt         every other standard cell swapped to its SLVT twin
 #   utilization  unplaced BUFx24 cells worth 40% of the core
+#   lockup       the first lockup latch bypassed, so that its link between clock branches is bare
 
 import argparse
 import sys
@@ -13,7 +14,7 @@ import odb
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
-parser.add_argument("--fault", required=True, choices=["straps", "slvt", "utilization"])
+parser.add_argument("--fault", required=True, choices=["straps", "slvt", "utilization", "lockup"])
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -43,6 +44,17 @@ elif arguments.fault == "slvt":
             inst.swapMaster(twin)
             swapped += 1
     print(f"layout_fault: swapped {swapped} cells to SLVT")
+
+elif arguments.fault == "lockup":
+    latches = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("DLLx")]
+    if not latches:
+        sys.exit("layout_fault: the database has no lockup latch")
+    latch = latches[0]
+    source = latch.findITerm("D").getNet()
+    for iterm in list(latch.findITerm("Q").getNet().getITerms()):
+        if iterm.isInputSignal():
+            iterm.connect(source)
+    print(f"layout_fault: bypassed {latch.getName()}")
 
 else:
     master = db.findMaster("BUFx24_ASAP7_75t_L")
