@@ -78,6 +78,12 @@ ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "the flow swaps every flop but the reset synchronizers for a scan flop and stitches the chains after synthesis"
 
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan stitch puts a latch that is open while its clock is low on each chain link between two clock gates' branches, clocked from the launching flop's branch, so that the shifted bit holds for half a cycle; it feeds only the next flop's scan input"
+
 # bits that the formats fix
 [[allow]]
 what = "constant_output"
