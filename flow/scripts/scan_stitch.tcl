@@ -105,36 +105,112 @@ proc drive_port {name net} {
   odb::dbNet_destroy $old
 }
 
-# Order flops in bands of 10 um, up the block and back and forth across each
-# band. Within a band, the flops under one clock net (the port's or a clock
-# gate's) follow each other, so that few shift paths cross between branches of
-# the clock tree, which differ in latency and would need hold buffers.
-proc serpentine {flops} {
+# The clock net that a flop's clock pin reaches through buffers and inverters,
+# up to the clock gate that drives it or the clock port. Each is one branch of
+# the clock tree.
+proc branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$net getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "scan_stitch: no clock branch found for [$inst getName]"
+}
+
+# Order a group's flops in bands of 10 um, back and forth across each band.
+# Four ways through are returned: bands going up or down, each starting east
+# or west.
+proc serpentines {flops} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set sums {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr {int($y / (10.0 * $dbu))}]
-    set key [list $band [[[$inst findITerm CLK] getNet] getName]]
-    dict lappend sums $key $x
+  set ways {}
+  foreach up {1 -1} {
+    foreach east {1 -1} {
+      set keyed {}
+      foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set band [expr {$up * int($y / (10.0 * $dbu))}]
+        set sign [expr {$band % 2 ? -$east : $east}]
+        lappend keyed [list $band [expr {$sign * $x}] $inst]
+      }
+      set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+      lappend ways [lmap entry $sorted { lindex $entry 2 }]
+    }
   }
-  set keyed {}
+  return $ways
+}
+
+proc distance {from inst} {
+  lassign $from x0 y0
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - $x0) + abs($y - $y0)}]
+}
+
+# Group flops by branch and chain the groups, each time taking the group and
+# way through it whose first flop lies nearest the last flop so far.
+proc branch_order {flops} {
+  set groups [dict create]
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set band [expr {int($y / (10.0 * $dbu))}]
-    set key [list $band [[[$inst findITerm CLK] getNet] getName]]
-    set xs [dict get $sums $key]
-    set group [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
-    set sign [expr {$band % 2 ? -1 : 1}]
-    lappend keyed [list $band [expr {$sign * $group}] [expr {$sign * $x}] $inst]
+    dict lappend groups [branch $inst] $inst
   }
-  set sorted [lsort -integer -index 0 [lsort -real -index 1 [lsort -real -index 2 $keyed]]]
-  return [lmap entry $sorted { lindex $entry 3 }]
+  set core [[ord::get_db_block] getCoreArea]
+  set here [list [$core xMin] [$core yMin]]
+  set order {}
+  set ways [dict map {name members} $groups { serpentines $members }]
+  while {[dict size $ways] > 0} {
+    set best ""
+    foreach {name choices} $ways {
+      foreach way $choices {
+        set gap [distance $here [lindex $way 0]]
+        if {$best eq "" || $gap < $best} {
+          lassign [list $gap $name $way] best best_name best_way
+        }
+      }
+    }
+    lappend order {*}$best_way
+    set here [[lindex $best_way end] getLocation]
+    set ways [dict remove $ways $best_name]
+  }
+  puts "scan_stitch: [llength $flops] flops on [dict size $groups] clock branches"
+  return $order
+}
+
+# Hold a bit shifted between branches for half a cycle, so that a capture
+# branch later than the launch branch cannot take the new bit. The latch is
+# open while the launching flop's clock is low.
+proc lockup {launch net name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no lockup latch master DLLx1_ASAP7_75t_L"
+  }
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  lassign [$launch getLocation] x y
+  $latch setLocation [expr {$x + [[$launch getMaster] getWidth]}] $y
+  $latch setPlacementStatus PLACED
+  return $out
 }
 
 # Connect one chain from its input port to its output port, ending on a
-# flop that is no synchronizer's first stage.
-proc stitch {flops in_port out_port} {
+# flop that is no synchronizer's first stage, with a lockup latch on every
+# link between branches. Returns the number of lockup latches.
+proc stitch {flops in_port out_port first_lockup} {
   set last [expr {[llength $flops] - 1}]
   for {set index $last} {$index >= 0 && [feeds_one_flop [lindex $flops $index]]} {incr index -1} {}
   if {$index < 0} {
@@ -145,12 +221,20 @@ proc stitch {flops in_port out_port} {
   lappend flops $end
 
   set net [port_net $in_port]
+  set previous ""
+  set latches 0
   foreach inst $flops {
+    if {$previous ne "" && [branch $previous] ne [branch $inst]} {
+      set net [lockup $previous $net "scan_lockup_[expr {$first_lockup + $latches}]"]
+      incr latches
+    }
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
+    set previous $inst
   }
   drive_port $out_port $net
-  puts "scan_stitch: $in_port -> $out_port, [llength $flops] flops, ends at [$end getName]"
+  puts "scan_stitch: $in_port -> $out_port, [llength $flops] flops, $latches lockup latches, ends at [$end getName]"
+  return $latches
 }
 
 # sort the scan flops by clock
@@ -166,17 +250,17 @@ foreach inst [$block getInsts] {
   dict lappend by_clock $root $inst
 }
 
-# eight chains on clk, in strips of equal count from west to east
-set flops [dict get $by_clock clk]
-set keyed [lmap inst $flops { list [lindex [$inst getLocation] 0] $inst }]
-set flops [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+# eight chains on clk, cut from one order by branch
+set flops [branch_order [dict get $by_clock clk]]
 set chains 8
+set lockups 0
 set count [llength $flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set next [expr {($chain + 1) * $count / $chains}]
-  stitch [serpentine [lrange $flops $first [expr {$next - 1}]]] "scan_in\[$chain\]" "scan_out\[$chain\]"
+  incr lockups [stitch [lrange $flops $first [expr {$next - 1}]] "scan_in\[$chain\]" "scan_out\[$chain\]" $lockups]
 }
 
 # one chain on ring_clk
-stitch [serpentine [dict get $by_clock ring_clk]] scan_ring_in scan_ring_out
+incr lockups [stitch [branch_order [dict get $by_clock ring_clk]] scan_ring_in scan_ring_out $lockups]
+puts "scan_stitch: $lockups lockup latches"
