@@ -37,11 +37,12 @@ PG_NETLIST_VIEW := $(VIEWS_DIR)/verilog/gap_recovery_pg.v
 LIB_VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/lib/gap_recovery_func_$(corner).lib)
 SPEF_VIEWS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/spef/gap_recovery_$(corner).spef)
 SDC_VIEWS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/gap_recovery_$(mode).sdc)
+SCAN_ORDER_VIEW := $(VIEWS_DIR)/scan/gap_recovery_scan_order.txt
 VIEWS_TOP := $(VIEWS_DIR)/check/gap_recovery_top.v
 
 .PHONY: views views-check views-check-bad
 
-views: $(GDS_VIEW) $(LEF_VIEW) $(NETLIST_VIEW) $(PG_NETLIST_VIEW) $(LIB_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS)
+views: $(GDS_VIEW) $(LEF_VIEW) $(NETLIST_VIEW) $(PG_NETLIST_VIEW) $(LIB_VIEWS) $(SPEF_VIEWS) $(SDC_VIEWS) $(SCAN_ORDER_VIEW)
 	@echo "views: every view is in $(VIEWS_DIR)"
 
 # copy the GDS and check its layers
@@ -55,6 +56,10 @@ $(GDS_VIEW): $(VIEWS_ODB_INPUT)
 $(NETLIST_VIEW): $(VIEWS_NETLIST_INPUT)
 	@mkdir -p $(@D)
 	cp $(VIEWS_NETLIST) $@
+
+# write the scan chain order
+$(SCAN_ORDER_VIEW): $(VIEWS_ODB_INPUT) $(PROJECT_ROOT)/scripts/scan_order.py
+	openroad -python -exit $(PROJECT_ROOT)/scripts/scan_order.py --odb $(VIEWS_ODB) --out $@ || { rm -f $@; exit 1; }
 
 # derive each mode's constraints without drivers and loads
 .SECONDARY: $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/work/views_$(mode).sdc)

@@ -10,6 +10,11 @@ SCAN_ODB ?= build/flow/results/asap7/gap_recovery/base/3_3_place_gp.odb
 scan-sim:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift_sim.py --odb $(SCAN_ODB) --build build/scan/shift
 
+# chain order of the placed database, for the pattern generator
+.PHONY: scan-order
+scan-order:
+	openroad -python -exit $(CHECKS_ROOT)/scripts/scan_order.py --odb $(SCAN_ODB) --out build/scan/order.txt
+
 # A cut chain link must fail the shift
 scan-sim-bad:
 	@mkdir -p build/scan
