@@ -336,13 +336,15 @@ def read_shift(build):
     for line in log.read_text().splitlines():
         if not line.startswith("chain ") and not line.startswith("scan shift:"):
             continue
-        good = re.match(r"^chain (\S+) -> (\S+): (\d+) flops, (inverting|non-inverting), \d+ bits passed$", line)
-        bad = re.match(r"^chain (\S+) -> (\S+): (\d+) flops, FAILED at bit (-?\d+)$", line)
+        good = re.match(r"^chain (\S+) -> (\S+): (\d+) flops, (\d+) lockup latches, (inverting|non-inverting), \d+ bits passed$", line)
+        bad = re.match(r"^chain (\S+) -> (\S+): (\d+) flops, (\d+) lockup latches, FAILED at bit (-?\d+)$", line)
         total = re.match(r"^scan shift: (\d+) chains passed$", line)
         if good:
-            chains[good.group(1)] = {"out": good.group(2), "length": int(good.group(3)), "inverting": good.group(4) == "inverting"}
+            chains[good.group(1)] = {"out": good.group(2), "length": int(good.group(3)), "lockups": int(good.group(4)),
+                                     "inverting": good.group(5) == "inverting"}
         elif bad:
-            chains[bad.group(1)] = {"out": bad.group(2), "length": int(bad.group(3)), "failed": bad.group(4)}
+            chains[bad.group(1)] = {"out": bad.group(2), "length": int(bad.group(3)), "lockups": int(bad.group(4)),
+                                    "failed": bad.group(5)}
         elif total:
             passed = int(total.group(1))
         elif not re.match(r"^chain \S+ -> \S+: bit \d+ came out as", line) and not re.match(r"^scan shift: \d+ of \d+ chains failed$", line):
@@ -369,8 +371,10 @@ def show_scan(shift, build):
     for name in CHAINS:
         label = f"{name} to {name.replace('_in', '_out')}"
         figure(f"{label} length", lambda name=name: f"{chain(shift, name)['length']:,} flops")
+        figure(f"{label} lockup latches", lambda name=name: f"{chain(shift, name)['lockups']}")
         figure(f"{label} scan_out polarity", lambda name=name: "inverted" if chain(shift, name)["inverting"] else "as shifted in")
     figure("scan flops on the chains", lambda: f"{sum(chain(shift, name)['length'] for name in CHAINS):,}")
+    figure("lockup latches on the chains", lambda: f"{sum(chain(shift, name)['lockups'] for name in CHAINS)}")
 
 
 def main():
