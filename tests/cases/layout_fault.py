@@ -4,7 +4,7 @@
 #   straps       a second M7 strap beside every VDD strap, past 30% of the tracks
 #   slvt         every other standard cell swapped to its SLVT twin
 #   utilization  unplaced BUFx24 cells worth 40% of the core
-#   lockup       the first lockup latch bypassed, so that its link between clock branches is bare
+#   lockup       the first lockup latch removed, so that its link between clock branches is bare
 
 import argparse
 import sys
@@ -51,10 +51,14 @@ elif arguments.fault == "lockup":
         sys.exit("layout_fault: the database has no lockup latch")
     latch = latches[0]
     source = latch.findITerm("D").getNet()
-    for iterm in list(latch.findITerm("Q").getNet().getITerms()):
+    output = latch.findITerm("Q").getNet()
+    for iterm in list(output.getITerms()):
         if iterm.isInputSignal():
             iterm.connect(source)
-    print(f"layout_fault: bypassed {latch.getName()}")
+    name = latch.getName()
+    odb.dbInst_destroy(latch)
+    odb.dbNet_destroy(output)
+    print(f"layout_fault: removed {name} and joined its link")
 
 else:
     master = db.findMaster("BUFx24_ASAP7_75t_L")
