@@ -130,11 +130,13 @@ def main():
                       f"out {'inverted' if out_held else 'true'}", f"scan_in {port}"]
         position = 0
         for kind, inst, held in cells:
+            # The database puts a backslash before each bracket of a flattened name, and the netlist does not.
+            name = inst.getName().replace("\\", "")
             if kind == "flop":
                 position += 1
-                lines.append(f"{position:5d} flop   invert {inst.getName()} {'inverted' if held else 'true'}")
+                lines.append(f"{position:5d} flop   invert {name} {'inverted' if held else 'true'}")
             else:
-                lines.append(f"      lockup keep   {inst.getName()} {'inverted' if held else 'true'}")
+                lines.append(f"      lockup keep   {name} {'inverted' if held else 'true'}")
         lines.append(f"scan_out {out_port}")
 
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
