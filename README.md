@@ -129,7 +129,7 @@ can be a link to another disk.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants, coverage), the flow through global placement with the placement gate in both modes, the gate's bad input, the floorplan check and its bad input, the strap, Vt, utilization and GDS layer checks on bad inputs, the early sign-off, and the scan shift and four-state simulations with their bad inputs, run side by side within the machine's threads (`CI_THREADS` lowers the budget) |
+| `bash .ci/run` | The test command: reference model, platform check, sign-off of the function levels (lock, design, bench, mutants, coverage), the flow through global placement with the placement gate in both modes, the gate's bad input, the floorplan check and its bad input, the scan chain order, the strap, Vt, utilization, lockup latch and GDS layer checks on bad inputs, the early sign-off, and the scan shift and four-state simulations with their bad inputs, run side by side within the machine's threads (`CI_THREADS` lowers the budget) |
 | `make signoff` | The whole flow from the sources to GDS through the ECO stage, the project's own checks on the final layout, the hand-off views and their read-back, then `signoff run` in full (both modes, every corner), which also writes `runs/signoff.csv` |
 | `make model-test` | Python reference model tests |
 | `make model` | Murphi models with rumur (outside CI, about 7 minutes) |
@@ -143,6 +143,7 @@ can be a link to another disk.
 | `make check-clock-tree` | Clock insertion delay and skew over every register and macro clock pin, one corner a session |
 | `make check-gds` | No shape on M8, M9, V7, V8 or V9 in the final GDS |
 | `make scan-sim`, `make four-state` | Scan shift through every chain (`SCAN_ODB=` names the database) and the four-state reset simulation |
+| `make scan-order` | Every scan chain's cells in shift order, with their polarity and lockup latches, into `build/scan/order.txt` for the pattern generator (`SCAN_ODB=` names the database) |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
 `bash .ci/run` from a clean clone with an empty `HOME` took 18 minutes 4 seconds on all 15
@@ -151,8 +152,8 @@ and 21 minutes 23 seconds with `CI_THREADS=7` beside a sign-off run (14 of 14, c
 `1b2419f`; the commits after it change records and documents only).
 
 Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
-(a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, an M8 box,
-a late macro clock, M9 routing) and passes only when the check fails on it.
+(a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, a bypassed
+lockup latch, an M8 box, a late macro clock, M9 routing) and passes only when the check fails on it.
 
 
 ## Open items and weak points
