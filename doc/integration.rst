@@ -359,70 +359,120 @@ ring nodes must run on the same ``ring_clk``.
 Test mode and scan chains
 -------------------------
 
-Every flop but the four reset-synchronizer flops is a scan flop, 10,173 in all. The chains are
-stitched after global placement by ``flow/scripts/scan_stitch.tcl``, in strips of equal count
-from west to east, so their lengths and their ending flops can change with each layout run. The
-flow swaps the flops for scan flops after synthesis, so the synthesized netlist has no chains.
+Every flop but the four reset-synchronizer flops is a scan flop, 10,173 in all. The flow swaps
+the flops for scan flops after synthesis and stitches the chains after global placement
+(``flow/scripts/scan_stitch.tcl``), so the synthesized netlist has no chains. The ``clk`` flops
+are grouped by the branch of the clock tree that clocks them, which is the clock gate above
+their clock pin or, for ungated flops, the clock port. Each group is ordered by location, each
+next group is the one that starts nearest the end of the last, and the whole order is cut into
+eight chains of equal count. The ``ring_clk`` flops have one branch and form one chain. The
+chain lengths and ending flops can change with each layout run.
+
+The clock tree gives each branch its own latency, so a shift path from one branch to another
+would need hold buffers. Where a chain passes from one branch to the next, a lockup latch
+(``DLLx1``, named ``scan_lockup_*``) is placed beside the launching flop. Its D pin takes the
+launching flop's output and its Q pin drives the next flop's scan input. It is clocked from the
+launching flop's branch and is open while that clock is low, so the shifted bit is held for half
+a cycle after the launching edge. A lockup latch adds no shift cycle and does not invert.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 15 20 20
+   :widths: 28 12 12 12 18 18
 
    * - Chain
      - Clock
      - Flops
+     - Lockup latches
      - ``scan_out`` polarity
      - Shift test
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
      - 1,251
+     - 6
      - inverted
      - passed
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
      - 1,251
+     - 8
      - inverted
      - passed
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
      - 1,252
+     - 0
      - as shifted in
      - passed
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
      - 1,251
+     - 0
      - inverted
      - passed
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
      - 1,251
+     - 6
      - inverted
      - passed
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk``
      - 1,252
+     - 13
      - as shifted in
      - passed
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
      - 1,251
+     - 9
      - inverted
      - passed
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
      - 1,252
+     - 7
      - as shifted in
      - passed
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
      - 162
+     - 0
      - as shifted in
      - passed
 
-All figures are from ``closure_regroup_eco``. The shift test is ``scripts/scan_shift_sim.py`` (``make
-scan-sim``), which writes the netlist of a database, shifts a pattern through every chain and
-compares what comes out. Your test pattern generator should read the chain order and polarity
-from the netlist of the layout that you place, not from this table.
+The figures in this table are from the global placement of run ``scan_branch_place``. In that
+placement 49 of the 10,164 links between flops pass from one branch to another, each through a
+lockup latch, and the links add up to 41,189 um. A global placement of the flow at commit
+``eb7a7db``, which stitched the chains in strips of equal count from west to east, had 564 such
+links without lockup latches and 44,171 um of links (*Scan chains by clock branch*). The shift
+test is ``scripts/scan_shift_sim.py`` (``make scan-sim``), which writes the netlist of a
+database, shifts a pattern through every chain and compares what comes out.
+
+Your test pattern generator should read the chain order and polarity from the order file of the
+layout that you receive, not from this table. ``make scan-order`` writes it for the placed
+database into ``build/scan/order.txt``, and ``make views`` writes it for the final database
+(``gap_recovery_scan_order.txt``). Each chain begins with a ``chain`` line (scan input, scan
+output, flops, lockup latches and the polarity at ``scan_out``) and a ``scan_in`` line, lists
+its cells from the scan input to the scan output, one a line, and ends with a ``scan_out`` line.
+Instance names are given as the netlist spells them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - Position
+     - Shift position of a flop, from 1 at the scan input. Lockup latch lines have none.
+   * - Kind
+     - ``flop`` or ``lockup``
+   * - Inversion
+     - ``invert`` for a flop, which passes on its bit from QN, and ``keep`` for a lockup latch
+   * - Instance
+     - Instance name
+   * - Held value
+     - ``true`` or ``inverted``, the value that the cell holds against the bit shifted in at
+       the scan input
 
 The test pins work as follows.
 
@@ -539,7 +589,7 @@ Views
 -----
 
 The hand-off views are built from the final database by ``make views`` into ``build/views/``
-(in ``gds/``, ``lef/``, ``lib/``, ``verilog/``, ``spef/`` and ``sdc/``), and ``make views-check``
+(in ``gds/``, ``lef/``, ``lib/``, ``verilog/``, ``spef/``, ``sdc/`` and ``scan/``), and ``make views-check``
 reads every one of them back: the LEF and Liberty into OpenROAD and OpenSTA under a small top
 that instantiates the block, and the netlist with each corner's SPEF and each mode's SDC into
 OpenSTA with every loaded net annotated and no unmatched object. ``make signoff`` builds and
@@ -577,6 +627,9 @@ boundary SDC needs no sign-off helper.
    * - Constraints
      - ``gap_recovery_func.sdc``, ``gap_recovery_shift.sdc``
      - One for each mode, with the port budgets above
+   * - Scan chain order
+     - ``gap_recovery_scan_order.txt``
+     - Every chain's cells in shift order, as described in "Test mode and scan chains"
 
 Open items
 ----------

@@ -478,10 +478,15 @@ Scan and clock gating
 ---------------------
 
 Every flop but the four reset-synchronizer flops is a scan flop. Eight chains run on ``clk``
-(``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk``, stitched by placement.
-``scan_mode`` passes the reset pins straight to the synchronized resets and holds the clock
-gates open through their test enable, which is ``scan_en``. Clock gates serve the heap levels,
-the drain buffers, the configuration and counter registers and the wide pipeline registers.
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk``, stitched after global
+placement. The ``clk`` flops are ordered by the clock gate that clocks them and then by location,
+so that most shift paths stay within one branch of the clock tree. A lockup latch, open while the
+launching flop's clock is low and clocked from that flop's branch, sits on each link from one
+branch to another, because the branches' clock latencies differ and those links would otherwise
+need hold buffers. ``scan_mode`` passes the reset pins straight to the synchronized resets and
+holds the clock gates open through their test enable, which is ``scan_en``. Clock gates serve
+the heap levels, the drain buffers, the configuration and counter registers and the wide
+pipeline registers.
 
 Sizes and margins
 -----------------
