@@ -189,8 +189,19 @@ of ``8e1ae74``.
      - 0 router markers; deck clean in 77 of 384 windows
      - 71,680 instances, 56.2% utilization; clock skew 64.6 ps at SS; clock pin slew 47.6 ps;
        IR drop 1.99% / 1.35%
+   * - ``scan_branch_place``
+     - ``8e1ae74``
+     - global placement and clock tree from the floorplan of a build of ``eb7a7db``, chains
+       stitched by clock branch (``b11914b``)
+     - +28.7
+     - 0.0
+     - +10.8 after repair (flow); 4,940 hold buffers
+     - not run
+     - not run
+     - 49 lockup latches; 49 links between branches against 564
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
 ``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release
-runs, the clock tree trials and the ECO trials).
+runs, the clock tree trials and the ECO trials). *Scan chains by clock branch* records run
+``scan_branch_place``.
