@@ -96,7 +96,7 @@ def trace_chains(ports, instances, aliases):
 
     chains = []
     for out_port in outputs:
-        net, flops, inversions = out_port, 0, 0
+        net, flops, lockups, inversions = out_port, 0, 0, 0
         while net not in inputs:
             if net not in drivers:
                 fail(f"{out_port}: net {net} has no driver")
@@ -106,6 +106,10 @@ def trace_chains(ports, instances, aliases):
                 flops += 1
                 inversions += 1
                 net = pins["SI"]
+            elif master.startswith("DLLx"):
+                # a lockup latch, open while its clock is low, holds the bit for half a cycle
+                lockups += 1
+                net = pins["D"]
             elif master == "assign" or re.match(r"^(BUF|HB)", master):
                 net = pins["A"]
             elif re.match(r"^(INV|CKINV)", master):
@@ -115,7 +119,7 @@ def trace_chains(ports, instances, aliases):
                 fail(f"{out_port}: the chain passes through {name} ({master})")
             if flops > 100000:
                 fail(f"{out_port}: the chain loops")
-        chains.append({"in": net, "out": out_port, "length": flops, "invert": inversions % 2})
+        chains.append({"in": net, "out": out_port, "length": flops, "lockups": lockups, "invert": inversions % 2})
     return chains
 
 
@@ -183,6 +187,7 @@ def write_bench(ports, chains, clocks, build):
         f"  localparam int CHAINS = {count};",
         f"  localparam int TOTAL = {total};",
         "  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(c["length"]) for c in chains) + "};",
+        "  localparam int LOCKUPS [CHAINS] = '{" + ", ".join(str(c["lockups"]) for c in chains) + "};",
         "  localparam bit INVERT [CHAINS] = '{" + ", ".join(str(c["invert"]) for c in chains) + "};",
         "  localparam string NAME [CHAINS] = '{" + ", ".join(f'"{c["in"]} -> {c["out"]}"' for c in chains) + "};",
         "",
@@ -247,9 +252,10 @@ def write_bench(ports, chains, clocks, build):
         "    for (int c = 0; c < CHAINS; c++) begin",
         "      if (first_error[c] >= 0 || checked[c] == 0) begin",
         "        failed++;",
-        "        $display(\"chain %s: %0d flops, FAILED at bit %0d\", NAME[c], LENGTH[c], first_error[c]);",
+        "        $display(\"chain %s: %0d flops, %0d lockup latches, FAILED at bit %0d\", NAME[c], LENGTH[c], LOCKUPS[c],",
+        "                 first_error[c]);",
         "      end else begin",
-        "        $display(\"chain %s: %0d flops, %0s, %0d bits passed\", NAME[c], LENGTH[c],",
+        "        $display(\"chain %s: %0d flops, %0d lockup latches, %0s, %0d bits passed\", NAME[c], LENGTH[c], LOCKUPS[c],",
         "                 INVERT[c] ? \"inverting\" : \"non-inverting\", checked[c]);",
         "      end",
         "    end",
@@ -297,7 +303,7 @@ def main():
     if not chains:
         fail("the netlist has no scan outputs")
     for chain in chains:
-        print(f"traced {chain['in']} -> {chain['out']}: {chain['length']} flops", flush=True)
+        print(f"traced {chain['in']} -> {chain['out']}: {chain['length']} flops, {chain['lockups']} lockup latches", flush=True)
 
     # cut the netlist for a bad case
     if args.edit:

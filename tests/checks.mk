@@ -10,6 +10,11 @@ SCAN_ODB ?= build/flow/results/asap7/gap_recovery/base/3_3_place_gp.odb
 scan-sim:
 	python3 $(CHECKS_ROOT)/scripts/scan_shift_sim.py --odb $(SCAN_ODB) --build build/scan/shift
 
+# chain order of the placed database, for the pattern generator
+.PHONY: scan-order
+scan-order:
+	openroad -python -exit $(CHECKS_ROOT)/scripts/scan_order.py --odb $(SCAN_ODB) --out build/scan/order.txt
+
 # A cut chain link must fail the shift
 scan-sim-bad:
 	@mkdir -p build/scan
@@ -34,10 +39,11 @@ four-state-bad:
 	@echo "four-state-bad: the unreset register was caught"
 
 # layout checks on a faulty copy of the placed database
-LAYOUT_FAULTS := straps slvt utilization
+LAYOUT_FAULTS := straps slvt utilization lockup
 LAYOUT_FAULT_straps := M7: .* straps block
 LAYOUT_FAULT_slvt := instances are SLVT
 LAYOUT_FAULT_utilization := placed utilization
+LAYOUT_FAULT_lockup := links between clock branches without a lockup latch
 
 .PHONY: layout-checks-bad $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))
 layout-checks-bad: $(addprefix layout-check-bad-,$(LAYOUT_FAULTS))
