@@ -105,6 +105,8 @@ def classify(inst):
             kinds.add("macro")
         elif end.getMTerm().getName() == "SI":
             kinds.add("scan")
+        elif end.getInst().getName().startswith("scan_lockup") and end.getMTerm().getName() == "D":
+            kinds.add("scan")
         else:
             kinds.add("register")
     if kinds == {"scan"}:
