@@ -442,8 +442,8 @@ a cycle after the launching edge. A lockup latch adds no shift cycle and does no
 
 The figures in this table are from the global placement of run ``scan_branch_place``. In that
 placement 49 of the 10,164 links between flops pass from one branch to another, each through a
-lockup latch, and the links add up to 41,189 um. A global placement of the flow at commit
-``eb7a7db``, which stitched the chains in strips of equal count from west to east, had 564 such
+lockup latch, and the links add up to 41,189 um. The global placement of run
+``closure_regroup`` (release 1.1), which stitched the chains in strips of equal count from west to east, had 564 such
 links without lockup latches and 44,171 um of links (*Scan chains by clock branch*). The shift
 test is ``scripts/scan_shift_sim.py`` (``make scan-sim``), which writes the netlist of a
 database, shifts a pattern through every chain and compares what comes out.

@@ -3,11 +3,11 @@ Scan chains by clock branch
 
 Run ``scan_branch_place`` stitches the ``clk`` chains by clock branch, with a lockup latch on
 each link from one branch to another, and takes the layout on through the clock tree to count
-the hold buffers. It started from the synthesis and floorplan databases of a build of commit
-``eb7a7db`` (RTL of ``8e1ae74``) and ran global placement, the placement gate in both modes and
-the clock tree stage with the flow files of ``b11914b``, on 4 threads. The figures before the
-change are from the same build of ``eb7a7db``, whose chains are in strips of equal count from
-west to east.
+the hold buffers. It started from the synthesis and floorplan databases of run
+``closure_regroup`` (RTL of ``8e1ae74``), the layout of release 1.1, and ran global placement,
+the placement gate in both modes and the clock tree stage with the flow files of ``b11914b``, on
+4 threads, with the hold margin of release 1.1 (15 ps). The figures before the change are from
+``closure_regroup``, whose chains are in strips of equal count from west to east.
 
 Stitching
 ---------
@@ -34,7 +34,7 @@ Results
    :widths: 50 25 25
 
    * - Figure
-     - ``eb7a7db``
+     - ``closure_regroup``
      - ``scan_branch_place``
    * - Chain lengths, ``clk``
      - 1,251 to 1,252 flops
@@ -54,9 +54,9 @@ Results
    * - Setup slack at the placement gate, ``func`` at SS
      - +71.6 ps
      - +22.0 ps
-   * - Hold buffers inserted at the clock tree
-     - 6,195
-     - 4,940
+   * - Hold buffers after the clock tree (``make hold-buffers`` on ``4_1_cts.odb``)
+     - 8,559
+     - 7,306
    * - Buffers on scan input paths after the clock tree, links within a branch
      - 3,849 on 9,600 links
      - 4,020 on 10,115 links
@@ -71,7 +71,8 @@ Results
      - 43.3 ps (latest sink ``scan_lockup_24/CLK``, 280.5 ps)
 
 The lockup latches remove the hold buffers on links between branches, and the clock tree stage
-inserted 1,255 fewer hold buffers. Most buffers on scan paths stay, because they are on links
+inserted 1,253 fewer hold buffers. (The flow's log reads 6,195 and 4,940, because its count
+restarts whenever the repair takes an insertion back; *Hold repair recovery*, first section.) Most buffers on scan paths stay, because they are on links
 within one branch, where the 15 ps hold margin (``HOLD_SLACK_MARGIN``) is more than a short
 link's delay less the skew between leaf nets of the same branch. The setup slack at the
 placement gate is worse than before, on a functional path (``u_update.s_gap_small[3]``), and
