@@ -773,6 +773,19 @@ Placement repair and the repairs after it hold every data net to 40 sinks. Run
 global routing was estimated under the limit; routed on M2 and M3 they reached 0.380 ns at SS
 against Liberty's 0.32 ns. The cap is the flow's own: sign-off's constraints set no fanout limit.
 
+Hold is repaired by the flow after the tree and again at global routing, to a margin that
+follows the path class, and the ECO on the routed database repairs what routing takes further.
+Register inputs get 4 ps beyond the 10 ps hold uncertainty (``HOLD_SLACK_MARGIN``). Input ports
+get 8 ps more through a minimum input delay of -8 ps in the flow's constraints, and macro data
+pins 4 ps more through the hold uncertainty of the macro clock pins. In run
+``closure_regroup_eco``, of the endpoints that global routing's estimate left near its margin,
+sign-off read scan links within one branch at most 2.2 ps lower and other register inputs at
+most 2.6 ps lower, macro data pins up to 9 ps and input ports up to 11 ps lower. On the
+extracted routed database the flow's timer and sign-off agree to 0.01 ps, so the ECO times it
+without these margins and repairs hold to 5 ps (``GAP_ECO_HOLD_MARGIN``). A single margin of
+15 ps for every class took 8,559 hold buffers at the tree in that run, most of them on scan links
+within one branch.
+
 The block is one flat level, so the timing that sign-off reports on it is the flat timing of the
 block. No partition or timing model stands between the registers and the ports.
 
