@@ -144,6 +144,8 @@ can be a link to another disk.
 | `make check-gds` | No shape on M8, M9, V7, V8 or V9 in the final GDS |
 | `make scan-sim`, `make four-state` | Scan shift through every chain (`SCAN_ODB=` names the database) and the four-state reset simulation |
 | `make scan-order` | Every scan chain's cells in shift order, with their polarity and lockup latches, into `build/scan/order.txt` for the pattern generator (`SCAN_ODB=` names the database) |
+| `make hold-buffers` | Hold buffers of a database by the path that each sits on (scan link within or between clock branches, input port, macro input, other functional path), with their area and, after a full sign-off run, their power (`HOLD_ODB=` names the database) |
+| `make hold-endpoints` | The flow's hold slack at FF of every endpoint at a stage (`HOLD_STAGE=`, on global routing run again or on `HOLD_SPEF=`), which `scripts/hold_correlation.py` compares with sign-off's by path class |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
 `bash .ci/run` from a clean clone with an empty `HOME` took 18 minutes 4 seconds on all 15
@@ -153,7 +155,7 @@ and 21 minutes 23 seconds with `CI_THREADS=7` beside a sign-off run (14 of 14, c
 
 Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
 (a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, a bypassed
-lockup latch, an M8 box, a late macro clock, M9 routing) and passes only when the check fails on it.
+lockup latch, an M8 box, a late macro clock, M9 routing, a hold buffer cut from its path) and passes only when the check fails on it.
 
 
 ## Open items and weak points
