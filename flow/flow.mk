@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)' \
        $(FLOW_ARGS)
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image layout-picture cts grt route eco final
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-bad place-image final-image layout-picture cts grt route eco eco-planted final
 
 # Each stage starts again from the database that the stage before saved.
 define run_synth
@@ -114,6 +114,29 @@ route $(FLOW_RESULTS)/5_route.odb: | $(FLOW_RESULTS)/5_1_grt.odb platform
 # The timing ECO on the routed database writes the database that the final stage reads.
 eco $(FLOW_RESULTS)/6_1_fill.odb: | $(FLOW_RESULTS)/5_route.odb platform
 	$(RUN_ECO)
+
+# The ECO on a copy of the routed database in which one scan link misses hold
+# (tests/cases/eco_hold_miss.sdc). Its buffer repair must meet hold and route with no marker,
+# and the same check must fail on the database before the repair.
+ECO_PLANTED_WORK := $(PROJECT_ROOT)/build/eco_planted
+ECO_PLANTED_RESULTS := $(ECO_PLANTED_WORK)/results/asap7/gap_recovery/base
+ECO_PLANTED_CHECK = ECO_CHECK_DRC=$(ECO_PLANTED_WORK)/reports/asap7/gap_recovery/base/5_6_eco_repair_drc.rpt \
+  $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/eco_check.tcl
+
+eco-planted: FLOW_WORK := $(ECO_PLANTED_WORK)
+eco-planted: export GAP_ECO_REPAIR = 1
+eco-planted: | $(FLOW_RESULTS)/5_route.odb platform
+	rm -rf $(ECO_PLANTED_WORK)
+	mkdir -p $(ECO_PLANTED_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_PLANTED_RESULTS)/5_route.odb
+	cat $(FLOW_RESULTS)/5_route.sdc $(PROJECT_ROOT)/tests/cases/eco_hold_miss.sdc > $(ECO_PLANTED_RESULTS)/5_route.sdc
+	$(RUN_ECO)
+	@echo "eco-planted: checking the repaired database"
+	ECO_CHECK_ODB=6_1_fill.odb ECO_CHECK_SDC=6_1_fill.sdc $(ECO_PLANTED_CHECK) RUN_LOG_NAME_STEM=eco_check
+	@echo "eco-planted: the same check must fail on the database before the repair"
+	! ECO_CHECK_ODB=5_5_eco_apply.odb ECO_CHECK_SDC=5_5_eco_apply.sdc $(ECO_PLANTED_CHECK) RUN_LOG_NAME_STEM=eco_check_before
+	grep -q '^eco_check: FAIL hold misses' $(ECO_PLANTED_WORK)/logs/asap7/gap_recovery/base/eco_check_before.log
+	@echo "eco-planted: PASS"
 
 final $(FLOW_RESULTS)/6_final.gds: | $(FLOW_RESULTS)/6_1_fill.odb platform
 	$(RUN_FINAL)
