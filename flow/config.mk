@@ -91,12 +91,12 @@ export MAX_ROUTING_LAYER = M7
 
 # timing ECO on the routed database, on extracted wires (margins in ps and percent)
 export GAP_ECO_SETUP_MARGIN = 5
-# Hold margin of the repair on the routed database. The slew and capacitance margins are
-# SLEW_MARGIN and CAP_MARGIN.
+# Hold margin of the repair on the routed database, which it times as sign-off does. The slew
+# and capacitance margins are SLEW_MARGIN and CAP_MARGIN.
 export GAP_ECO_HOLD_MARGIN = 5
-# 1 adds buffers on the routed database where slew, capacitance or hold miss. Off until its
-# incremental detailed routing ends on this block (it stopped with DRT-1231 in every trial).
-export GAP_ECO_REPAIR ?= 0
+# 1 adds buffers on the routed database where slew, capacitance or hold miss, and routes the
+# touched nets again (runs/eco_repair.rst).
+export GAP_ECO_REPAIR ?= 1
 
 # GDS: the fakeram macros have no layout
 export GDS_ALLOW_EMPTY = fake.*

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 # The flow's stages set the cells that repair may not use, load_design does not: without this
 # the trials of this stage added HB1xp67 and HB4xp67 cells, which the flow bars.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the constraints again without the flow's own hold margins, as sign-off times them.
+set ::clock_tree_built 1
+set ::gap_signoff_view 1
+read_sdc $::env(GAP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
