@@ -136,7 +136,7 @@ can be a link to another disk.
 | `make sim` | Every bench run on Verilator |
 | `make unit` | Unit tests of the heap, issuer and register ring |
 | `make platform` | Builds the seven-metal platform under `build/platform` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps and hold by LVT swaps of clock leaf buffers, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing only the touched nets again (off: that routing stopped with DRT-1231); `final` also streams the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps, hold by LVT swaps of clock leaf buffers, and then slew, capacitance and hold with buffers, routing the touched nets again to no marker (`GAP_ECO_REPAIR=0` leaves the buffers out); `final` also streams the GDS |
 | `make views`, `make views-check` | The hand-off views from the final database, and their read-back in OpenROAD and OpenSTA |
 | `make layout-picture`, `make size-by-unit` | The README's picture from the final database, and the cells and area of each unit |
 | `make check-floorplan` | Holds a database and the flow settings to the floorplan, scan, strap share, Vt mix and utilization targets (`FLOORPLAN_ODB=` names the database) |
@@ -146,6 +146,7 @@ can be a link to another disk.
 | `make scan-order` | Every scan chain's cells in shift order, with their polarity and lockup latches, into `build/scan/order.txt` for the pattern generator (`SCAN_ODB=` names the database) |
 | `make hold-buffers` | Hold buffers of a database by the path that each sits on (scan link within or between clock branches, input port, macro input, other functional path), with their area and, after a full sign-off run, their power (`HOLD_ODB=` names the database) |
 | `make hold-endpoints` | The flow's hold slack at FF of every endpoint at a stage (`HOLD_STAGE=`, on global routing run again or on `HOLD_SPEF=`), which `scripts/hold_correlation.py` compares with sign-off's by path class |
+| `make eco-planted` | The ECO on a copy of the routed database in which one scan link misses hold; passes only when the repaired copy meets hold with no routing marker and the same check fails on the copy before the repair |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
 `bash .ci/run` from a clean clone with an empty `HOME` took 18 minutes 4 seconds on all 15
