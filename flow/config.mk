@@ -92,8 +92,10 @@ export GAP_ECO_SETUP_MARGIN = 5
 # Hold margin of the repair on the routed database. The slew and capacitance margins are
 # SLEW_MARGIN and CAP_MARGIN.
 export GAP_ECO_HOLD_MARGIN = 5
-# 1 adds buffers on the routed database where slew, capacitance or hold miss. Off until its
-# incremental detailed routing ends on this block (it stopped with DRT-1231 in every trial).
+# 1 adds buffers on the routed database where slew, capacitance or hold miss, and routes the
+# touched nets again with every kept net whose wire ends on a pin away from its access points.
+# Off until its detailed routing ends on this block: run eco_planted still stopped with
+# DRT-1231 in the third pass.
 export GAP_ECO_REPAIR ?= 0
 
 # GDS: the fakeram macros have no layout

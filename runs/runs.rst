@@ -189,8 +189,28 @@ of ``8e1ae74``.
      - 0 router markers; deck clean in 77 of 384 windows
      - 71,680 instances, 56.2% utilization; clock skew 64.6 ps at SS; clock pin slew 47.6 ps;
        IR drop 1.99% / 1.35%
+   * - ``eco_probe``
+     - ``8e1ae74``
+     - detailed routing on the routed database of ``closure_regroup`` after the swaps, unchanged
+       and with one hold buffer (two sessions, not committed)
+     - +26.1
+     - 0.0
+     - +1.8 at FF
+     -
+     - DRT-1231 on ``u_fill.g_entry[0].data[98]/SE`` in the first pass of both
+     - one buffer in the second
+   * - ``eco_planted``
+     - ``8e1ae74``
+     - ``make eco-planted`` on the routed database of ``closure_regroup`` with one planted hold
+       miss (``ef87a88``); stopped in detailed routing
+     - +26.1
+     - 0.0
+     - -10.1 at FF after the swap, planted
+     -
+     - 5,919 router markers after the first pass, 894 after the second; DRT-1231 in the third
+     - 23 cells added (6 slew, 17 hold buffers); 1,096 nets routed again
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
-``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release
-runs, the clock tree trials and the ECO trials).
+``ir_grid.rst`` (the grid and bump map), ``closure.rst`` (the closure runs, the release
+runs, the clock tree trials and the ECO trials) and ``eco_repair.rst`` (the ECO repair rows).

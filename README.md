@@ -61,7 +61,7 @@ The closure steps that took the block there, each with its run (`runs/closure.rs
   the routed database (-1.3 ps in `release_1_0`, -0.889 ps before the ECO, +1.8 ps after).
 
 The ECO's buffer repair on the routed database (`GAP_ECO_REPAIR`) stays off: its incremental
-detailed routing stops with DRT-1231 (six trials, `runs/closure.rst`).
+detailed routing stops with DRT-1231 (*ECO buffer repair on the routed database*).
 
 ## Targets and results
 
@@ -136,7 +136,8 @@ can be a link to another disk.
 | `make sim` | Every bench run on Verilator |
 | `make unit` | Unit tests of the heap, issuer and register ring |
 | `make platform` | Builds the seven-metal platform under `build/platform` |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps and hold by LVT swaps of clock leaf buffers, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing only the touched nets again (off: that routing stopped with DRT-1231); `final` also streams the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | The flow, each stage from the saved database of the one before; `eco` repairs setup on the extracted routed database by Vt swaps and hold by LVT swaps of clock leaf buffers, and with `GAP_ECO_REPAIR=1` also slew, capacitance and hold with buffers, routing the touched nets and the nets with a wire end stranded on a pin again (off: that routing still stops with DRT-1231); `final` also streams the GDS |
+| `make eco-planted` | The ECO with the buffer repair on a copy of the routed database in which one scan link misses hold; passes when the repaired database meets hold with no router marker and the same check fails on the database before the repair |
 | `make views`, `make views-check` | The hand-off views from the final database, and their read-back in OpenROAD and OpenSTA |
 | `make layout-picture`, `make size-by-unit` | The README's picture from the final database, and the cells and area of each unit |
 | `make check-floorplan` | Holds a database and the flow settings to the floorplan, scan, strap share, Vt mix and utilization targets (`FLOORPLAN_ODB=` names the database) |
@@ -161,9 +162,10 @@ No sign-off item is open. Weak points:
 
 - The ECO stage repairs setup by Vt swaps and hold by swapping clock leaf buffers to LVT; it
   cannot yet add cells on the routed database. The buffer repair (`GAP_ECO_REPAIR=1`) stops in
-  incremental detailed routing with DRT-1231 on the scan pins of flops whose pins the repair
-  moved to a new net; six trials (`runs/closure.rst`) ruled out stale access points and wires
-  around the pin, and the cause is not found. The hold swaps stop at the first path whose
+  incremental detailed routing with DRT-1231: a kept wire end on a scan flop's 1 um M2 pin bar,
+  with a worker border between it and every access point of the pin, stops the router even on
+  an unchanged database. Routing those nets again took the planted ECO past its first two
+  passes, and it stopped in the third. The hold swaps stop at the first path whose
   launching leaf buffer is already LVT, so a later layout with a worse shift path may need more.
 - The hold margin is thin: +1.8 ps at FF on one scan shift path between two feed FIFO entries,
   whose capture clock (entry 1's gate) arrives about 50 ps after the launch clock (entry 0's).
