@@ -151,9 +151,24 @@ a scan input whose net the scan had not flagged::
 
 The second attempt repeats pin access and every pass (about 50 minutes), and was stopped in its
 first pass to keep within the time given to this work. No database was written, so hold and
-setup after the repair, the check of ``make eco-planted`` and its failing half on the database
-before the repair were not reached. The ECO on the release 1.1 database itself
-(``eco_release_1_1``) was not run.
+setup after the repair and the passing half of ``make eco-planted`` were not reached. The ECO
+on the release 1.1 database itself (``eco_release_1_1``) was not run.
+
+The check was run by hand on two databases, with the same settings as the target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Database
+     - Extracted hold / setup
+     - Result
+   * - ``eco_planted``, before the repair (``5_5_eco_apply.odb``)
+     - -10.1 / +26.1 ps
+     - ``FAIL hold misses by 10.1 ps`` (and no marker report)
+   * - release 1.1 (``6_1_fill.odb`` of ``closure_regroup_eco``, its route's marker report)
+     - +1.8 / +26.1 ps
+     - ``PASS``, 0 markers
 
 What failed or was not checked
 ------------------------------
