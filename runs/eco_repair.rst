@@ -30,7 +30,8 @@ In an incremental run the router keeps every routed net and takes each kept wire
 on a pin of its net as a contact with that pin. It then requires one of the pin's access points
 inside the worker (the DRT-1231 check in the worker's net set-up). Workers are whole gcells
 (0.57 um), seven of them wide in the first passes. The scan flops' SI and SE pins are M2 bars
-up to 1 um long, longer than a gcell, with their access points at one end. Where a kept wire
+up to 1 um long, longer than a gcell, and their access points sit on the short M1 parts of
+the pin. Where a kept wire
 ends on such a bar and a gcell line runs between that end and every access point, a worker
 whose border is on that line holds the end but no access point, and the router stops. The
 stopping pin depended on the wires, not on the change:
@@ -63,8 +64,9 @@ traced, because that database was not examined again.
 
 A scan of the 1.1 database finds 1,054 routed nets with a wire end on a pin of their own net
 where a gcell line lies between the end and every access point that the database keeps for the
-pin. ``u_fill.g_entry[0].data[98]`` is among them, and most of the rest are SI pins of scan
-flops.
+pin. ``u_fill.g_entry[0].data[98]`` is among them. In an earlier listing, which only counted
+the gcell lines of the first three passes (609 nets), the first fifteen were all SI pins of
+scan flops.
 
 Fix
 ---
