@@ -191,17 +191,38 @@ of ``8e1ae74``.
        IR drop 1.99% / 1.35%
    * - ``scan_branch_place``
      - ``8e1ae74``
-     - global placement and clock tree from the floorplan of a build of ``eb7a7db``, chains
+     - global placement and clock tree from the floorplan of ``closure_regroup``, chains
        stitched by clock branch (``b11914b``)
      - +28.7
      - 0.0
-     - +10.8 after repair (flow); 4,940 hold buffers
+     - +10.8 after repair (flow); 7,306 hold buffers
      - not run
      - not run
      - 49 lockup latches; 49 links between branches against 564
+   * - ``eco_probe``
+     - ``8e1ae74``
+     - detailed routing on the routed database of ``closure_regroup`` after the swaps, unchanged
+       and with one hold buffer (two sessions, not committed)
+     - +26.1
+     - 0.0
+     - +1.8 at FF
+     -
+     - DRT-1231 on ``u_fill.g_entry[0].data[98]/SE`` in the first pass of both
+     - one buffer in the second
+   * - ``eco_planted``
+     - ``8e1ae74``
+     - ``make eco-planted`` on the routed database of ``closure_regroup`` with one planted hold
+       miss (``ef87a88``); stopped in detailed routing
+     - +26.1
+     - 0.0
+     - -10.1 at FF after the swap, planted
+     -
+     - 5,919 router markers after the first pass, 894 after the second; DRT-1231 in the third
+     - 23 cells added (6 slew, 17 hold buffers); 1,096 nets routed again
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
-``ir_grid.rst`` (the grid and bump map) and ``closure.rst`` (the closure runs, the release
-runs, the clock tree trials and the ECO trials). *Scan chains by clock branch* records run
-``scan_branch_place``.
+``ir_grid.rst`` (the grid and bump map), ``closure.rst`` (the closure runs, the release
+runs, the clock tree trials and the ECO trials), ``scan_branch.rst`` (run
+``scan_branch_place``), ``eco_repair.rst`` (the ECO repair rows) and ``hold_recovery.rst``
+(the hold buffers of release 1.1 and the runs of release 1.2).
