@@ -99,26 +99,52 @@ holds the figures that `signoff run --record` wrote in run `closure_regroup_eco`
 
 ## Release 1.1
 
-Version 1.1 is tagged `v1.1` on the commit that lands this record; its flow, constraint and
-sign-off files are those of `eb7a7db`, with which run `closure_regroup_eco` was made and
+Release 1.1 is commit `e641ef5` (tagged `v1.1` where tags were fetched). Its flow, constraint
+and sign-off files are those of `eb7a7db`, with which run `closure_regroup_eco` was made and
 signed off. Against 1.0 it adds the fanout cap, the leaf regrouping and clock gate balancing
 after the tree, the 15 ps hold margin and the ECO's hold swaps, and empties the list of open
-items. The hand-off views (`make views`) of run `closure_regroup_eco` were built and read back
-by its own checks; `doc/integration.rst` gives that run's figures.
+items. A clean `make signoff` of `e641ef5` gives the same figures.
+
+| Item | Release 1.1 (run `closure_regroup_eco`) |
+|---|---|
+| Sign-off | `SIGNOFF PASS`, 27 checks passed |
+| Setup, `func` at SS | +26.1 ps |
+| Hold at FF, both modes | +1.8 ps |
+| Clock tree, insertion / skew | SS 304.8 / 64.6 ps, TT 244.1 / 57.1 ps, FF 210.8 / 53.3 ps |
+| Clock pin slew at TT | 47.6 ps |
+| Instances without fill and decap | 71,680, of them 9,065 hold buffers (`make hold-buffers`) |
+| Cell area, utilization after routing | 8,962.4 um², 56.2% |
+| SLVT share, strap share | 7.4%; M6 20.5%, M7 26.6% |
+| Static IR drop, VDD / VSS | 1.99% / 1.35% |
+| Power at TT on the workload | 58.6 mW |
+| Detailed routing | 0 markers after 7 passes, 51 minutes |
 
 ## Release 1.0
 
-Version 1.0 is tagged `v1.0` on commit `44879ce`, the commit of run `release_1_0`. It contains
-the RTL and testbench, the constraints by mode, the flow and its hook scripts (synthesis,
-scan, floorplan at the frozen outline, power grid, placement, clock tree, routing and a
-Vt-swap ECO), the seven-metal set-up script, the sign-off configuration, the documents and the
-run records. `make signoff` builds the netlist, GDS and hand-off views (`make views`: GDS, LEF
-abstract, Liberty for `func` at SS, TT and FF, netlists with and without supply pins, SPEF per
-corner and SDC per mode, in `build/views/`, read back by `make views-check`). The figures above
-are those of run `release_1_0`. **The block is not signed off**: the release goes on from the
-routed database of that run, with the four items under Status open. The commits after
-`44879ce` record the run, list the open items, and change the flow (leaf split, ECO repair)
-for the next run; they are not part of 1.0.
+Release 1.0 is commit `44879ce` (tagged `v1.0` where tags were fetched), the commit of run
+`release_1_0`. It contains the RTL and testbench, the constraints by mode, the flow and its
+hook scripts (synthesis, scan, floorplan at the frozen outline, power grid, placement, clock
+tree, routing and a Vt-swap ECO), the seven-metal set-up script, the sign-off configuration,
+the documents and the run records. `make signoff` builds the netlist, GDS and hand-off views
+(`make views`: GDS, LEF abstract, Liberty for `func` at SS, TT and FF, netlists with and
+without supply pins, SPEF per corner and SDC per mode, in `build/views/`, read back by
+`make views-check`). **Release 1.0 is not signed off**: its sign-off failed on data slew, hold
+at FF and clock pin slew, and its own clock tree check failed on skew.
+
+| Item | Release 1.0 (run `release_1_0`) |
+|---|---|
+| Sign-off | `SIGNOFF FAIL`, 24 checks passed; failed: slack, clocks, electrical |
+| Setup, `func` at SS | +13.4 ps |
+| Hold at FF | -1.3 ps on 1 scan shift path |
+| Clock tree at SS, insertion / skew | 325.7 / 104.4 ps (own check failed) |
+| Clock pin slew at TT | 116.5 ps on 23 pins |
+| Data slew at SS | 0.380 ns on 102 pins |
+| Instances without fill and decap | 69,223 |
+| Cell area, utilization after routing | 8,790.2 um², 55.7% |
+| SLVT share | 7.8% |
+| Static IR drop, VDD / VSS | 1.96% / 1.35% |
+| Power at TT on the workload | 58.7 mW |
+| Detailed routing | 0 markers after 6 passes, 66 minutes |
 
 ## Building
 
