@@ -146,3 +146,20 @@ gate and the two branches are routed apart. Macro data pins lose up to 9 ps near
 reading with the 15 ps margin was at worst 7 ps too good, so the ports need about 11 ps of their
 own beside the flow's margin. The blanket 15 ps margin of release 1.1 therefore paid, on the
 9,600 same-branch scan links, for the spread of the other classes.
+
+Changes
+-------
+
+Three changes act on the causes above, and a fourth lets the ECO add cells.
+
+- Scan order by clock branch (*Scan chains by clock branch*). The ``clk`` chains are stitched
+  by clock gate and then by location, cut into eight chains of equal length, with a ``DLLx1``
+  lockup latch clocked from the launching branch on each of the 49 links between branches. A
+  link through a lockup latch hands its bit over half a cycle later, so a capture branch that
+  is late on the launch branch no longer needs hold buffers.
+- Hold margins by path class (``constraints/flow.sdc``, ``flow/config.mk``). The flow repairs
+  register inputs to 4 ps, input ports to 12 ps and macro data pins to 8 ps beyond the 10 ps
+  hold uncertainty, from the table above. The ECO times the routed database without these
+  margins, as sign-off does.
+- The ECO's buffer repair is on, with a hold margin of 5 ps on extracted wires, and takes the
+  last picoseconds that routing leaves (*ECO buffer repair on the routed database*).
