@@ -110,171 +110,32 @@ puts "eco_repair: $added cells added, $changed cells new, moved or resized, $tou
 
 global_route -end_incremental
 
-# Unroute nets whose wire ends on a pin away from its access points
-# The detailed router takes every kept wire end on a pin as a contact with it. Where a gcell
-# line runs between such an end and every access point of the pin (the M2 bars of the scan
-# flops' SI and SE pins are 1 um long), a worker of the first pass holds the end but no access
-# point and stops with DRT-1231. Such nets keep their guides and are routed again.
-proc gap_pin_layers {mterm} {
-  set key [[$mterm getMaster] getName]/[$mterm getName]
-  if {![info exists ::gap_layers($key)]} {
-    set layers {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL"} {
-          lappend layers [$layer getName]
-        }
-      }
-    }
-    set ::gap_layers($key) [lsort -unique $layers]
-  }
-  return $::gap_layers($key)
-}
-
-set decoder [odb::dbWireDecoder]
-proc gap_wire_ends {decoder wire} {
-  $decoder begin $wire
-  set ends {}
-  set path {}
-  set layer ""
-  while {1} {
-    set op [$decoder next]
-    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_END_DECODE} {
-      if {[llength $path] >= 2} {
-        foreach index {0 end} {
-          lassign [lindex $path $index] end_layer x y via junction
-          if {!$via && !($index eq "0" && $junction)} {
-            lappend ends [list $end_layer $x $y]
-          }
-        }
-      }
-      set path {}
-      if {$op == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      set layer [[$decoder getLayer] getName]
-      set junction [expr {$op != $odb::dbWireDecoder_PATH}]
-    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-      lassign [$decoder getPoint] x y
-      lappend path [list $layer $x $y 0 $junction]
-    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-      if {[llength $path] > 0} {
-        lset path end 3 1
-        lassign [lindex $path end] via_layer x y
-        set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
-        set layer [[$via getTopLayer] getName]
-        lappend path [list $layer $x $y 1 0]
-      }
-    }
-  }
-  return $ends
-}
-
-proc gap_gcells {coord origin pitch} {
-  set offset [expr {$coord - $origin}]
-  if {$offset % $pitch == 0} {
-    return [list [expr {$offset / $pitch - 1}] [expr {$offset / $pitch}]]
-  }
-  return [list [expr {$offset / $pitch}]]
-}
-
-set grid [$block getGCellGrid]
-lassign [$grid getGridX] origin_x next_x
-lassign [$grid getGridY] origin_y next_y
-set pitch_x [expr {$next_x - $origin_x}]
-set pitch_y [expr {$next_y - $origin_y}]
-set stranded {}
+# Route every signal net again
+# Incremental detailed routing on this block stops with DRT-1231 wherever a kept wire ends on a
+# scan flop's long pin bar across a worker border, also on an unchanged database
+# (runs/eco_repair.rst). Every signal wire is therefore taken off, and the block is routed again
+# from its guides with the route stage's settings.
+set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isCore]} {
-      continue
-    }
-    lassign [$inst getLocation] origin_x origin_y
-    set points {}
-    foreach ap [$iterm getPrefAccessPoints] {
-      lassign [$ap getPoint] ap_x ap_y
-      lappend points [list [expr {$origin_x + $ap_x}] [expr {$origin_y + $ap_y}]]
-    }
-    lappend pins [list [$iterm getBBox] [gap_pin_layers [$iterm getMTerm]] $points]
-  }
-  if {[llength $pins] == 0} {
-    continue
-  }
-  set hit 0
-  foreach end [gap_wire_ends $decoder $wire] {
-    lassign $end layer x y
-    foreach pin $pins {
-      lassign $pin box layers points
-      if {$layer ni $layers || $x < [$box xMin] || $x > [$box xMax]
-          || $y < [$box yMin] || $y > [$box yMax]} {
-        continue
-      }
-      set reached 0
-      foreach point $points {
-        lassign $point ap_x ap_y
-        if {($x == $ap_x && $y == $ap_y)
-            || ([gap_gcells $x $origin_x $pitch_x] eq [gap_gcells $ap_x $origin_x $pitch_x]
-                && [gap_gcells $y $origin_y $pitch_y] eq [gap_gcells $ap_y $origin_y $pitch_y])} {
-          set reached 1
-          break
-        }
-      }
-      if {!$reached} {
-        set hit 1
-        break
-      }
-    }
-    if {$hit} {
-      break
-    }
-  }
-  if {$hit} {
-    lappend stranded $net
+  if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "eco_repair: [llength $stranded] routed nets end on a pin away from its access points and\
-      are routed again"
+puts "eco_repair: $unrouted routed nets taken off, to be routed again from their guides"
 
-# Route the open nets
-# Should the router still stop on a pin without an access point, the nets of that pin's cell
-# are unrouted too and routing runs again, at most three times.
 set drc_report $::env(REPORTS_DIR)/5_6_eco_repair_drc.rpt
 set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco_repair: detailed routing failed in attempt $attempt: $message"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco_repair: no instance for the pin $pin that DRT-1231 names"
-  }
-  puts "eco_repair: attempt $attempt stopped on $pin without an access point; the nets of its\
-        cell are unrouted and routing runs again"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+set attempt 1
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  error "eco_repair: detailed routing failed: $message"
 }
 
 # Require a clean route
