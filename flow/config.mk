@@ -95,7 +95,7 @@ export GAP_ECO_SETUP_MARGIN = 5
 # and capacitance margins are SLEW_MARGIN and CAP_MARGIN.
 export GAP_ECO_HOLD_MARGIN = 5
 # 1 adds buffers on the routed database where slew, capacitance or hold miss, and routes the
-# touched nets again (runs/eco_repair.rst).
+# block again from its guides (runs/eco_repair.rst).
 export GAP_ECO_REPAIR ?= 1
 
 # GDS: the fakeram macros have no layout
