@@ -7,8 +7,9 @@ the new cells, routes the touched nets again and writes ``6_1_fill.odb`` once de
 ends with no marker. Six trials of that repair had stopped with DRT-1231 (*Closure runs*, "ECO
 trials on the routed database"). The work below was done on the routed database of release 1.1 (run
 ``closure_regroup``, 71,680 instances) with the installed OpenROAD (``26Q2``) on 4 threads. The
-cause is found and the repair now gets past the point where every trial stopped, but the one
-ECO run with the fix stopped again with DRT-1231 in its third pass, so the repair stays off.
+cause is found, and routing only the nets at risk again got past the point where every trial
+stopped, but that ECO run stopped again with DRT-1231 in its third pass. The release run of 1.2
+therefore routes the whole block again from its guides in the ECO (last section).
 
 Cause
 -----
@@ -77,8 +78,8 @@ global route guides and are routed from them in the first pass, so that each of 
 reached again at an access point. Should the router still stop on DRT-1231, the nets of the
 named pin's cell are unrouted and routing runs again (at most three attempts). The session
 fails unless detailed routing ends with no marker, and then places the fillers, connects the
-supplies, checks the placement and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``. The repair
-stays off by default (``GAP_ECO_REPAIR = 0``) until a run ends clean.
+supplies, checks the placement and writes ``6_1_fill.odb`` and ``6_1_fill.sdc``. This fix is
+the one that run ``eco_planted`` tried; the ECO now takes every wire off instead (last section).
 
 The session reads the parasitics that ``eco.tcl`` extracted before the swaps and extracts
 nothing itself, so the slack it reports after the repair rests on estimates for the nets it
@@ -192,3 +193,41 @@ What failed or was not checked
   that of the block's own detailed routing.
 - The cause on the release 1.0 database was not traced (see the table above).
 - Hold and setup after the repair, the written database and ``make final`` were not reached.
+
+Release run: the block routed again from its guides
+---------------------------------------------------
+
+The retry above costs a whole pass set each time and may stop again, so the ECO of release 1.2
+(``00f5f88``) takes every signal wire off after the repair and incremental global routing, and
+routes the block again from its guides with the route stage's settings (``-droute_end_iter
+64``). The guides of the untouched nets are those of the route stage, so the router meets the
+same problem as there, plus the new cells. Kept wires no longer exist, so no kept wire end can
+meet a worker border.
+
+On the routed database of run ``release_1_2`` (15 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - Extracted, before the ECO
+     - setup +21.0 ps, hold -3.35 ps (FF), no slew or capacitance miss
+   * - Vt swaps of clock leaf buffers
+     - 2, hold -3.35 to -1.13 ps
+   * - Buffer repair at 5 ps
+     - 90 endpoints under the margin, 88 hold buffers (95 cells added), 183 nets touched
+   * - Nets routed again
+     - 59,999
+   * - Pin access
+     - 2 min 34 s
+   * - Detailed routing
+     - 25,800 markers after the first pass, 0 after the ninth; 1,715 s in all
+   * - After the ECO (final stage's extraction)
+     - setup +12.0 ps, hold +0.74 ps on a macro data pin (flow's report, both corners)
+
+The route from scratch moved hold on the worst path, a data pin of
+``u_update.u_range_mem_0``, from the 5 ps that the repair left on the old wires to +0.74 ps,
+and setup from +21.0 to +12.0 ps. The ECO does not time the database again after routing, so
+the final stage and sign-off are the first to see these figures.
