@@ -163,3 +163,40 @@ Three changes act on the causes above, and a fourth lets the ECO add cells.
   margins, as sign-off does.
 - The ECO's buffer repair is on, with a hold margin of 5 ps on extracted wires, and takes the
   last picoseconds that routing leaves (*ECO buffer repair on the routed database*).
+
+Release run ``release_1_2``
+---------------------------
+
+One ``make signoff FLOW_CORES=11 SIGNOFF_JOBS=11`` on a clean clone of ``36c31ba`` with an empty
+``HOME`` ran synthesis, placement, the clock tree, global routing and detailed routing. Its ECO
+would have routed the touched nets and the nets at risk incrementally, which run
+``eco_planted`` had seen stop with DRT-1231 in its third pass, so the run was stopped once the
+routed database was written. The clone was brought forward to ``00f5f88``, whose ECO routes the
+block again from its guides (*ECO buffer repair on the routed database*, last section), and
+``make eco`` and ``make signoff`` ran from the routed database on 15 threads. Between the two
+commits only the ECO's own script, a comment in ``flow/config.mk``, the planted ECO check and
+documents differ, so every stage before the ECO ran on the files of ``00f5f88``. No single clean
+``make signoff`` of ``00f5f88`` has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - ``release_1_2``
+   * - Synthesis
+     - 55,065 cells, 3 min 31 s
+   * - Placement
+     - 10,011 ``clk`` flops on 50 branches, 49 lockup latches, chains of 1,251 and 1,252
+       flops; the placement gate passed in both modes with no unconstrained endpoint
+   * - Clock tree and repair
+     - 2,784 hold buffers; setup +28.7 ps, hold +0.26 ps (flow, after detailed placement)
+   * - Global routing and repair
+     - no overflow (M2 34.9%, M7 0.3%); 163 hold buffers more (2,947)
+   * - Detailed routing
+     - 25,852 markers after the first pass, 0 after the tenth; 39 min 42 s on 11 threads
+   * - ECO
+     - extracted setup +21.0 ps, hold -3.35 ps; two clock leaf swaps (-1.13 ps); 88 hold
+       buffers at a 5 ps margin; the block routed again, 0 markers after 9 passes, 28 min 35 s
+   * - Final stage
+     - setup +12.0 ps, hold +0.74 ps (flow's report on extracted wires)
