@@ -7,10 +7,10 @@ decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, cloc
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-The release figures come from run ``closure_regroup_eco`` (*Closure runs*, and the table in
-*Runs*), the layout of release 1.1 (flow files of commit ``eb7a7db``, RTL of ``8e1ae74``),
-which sign-off passed in full. The outline, pins, clock tree, port arrivals, scan chains and
-power below are from that run unless another run is named. Figures that rest on the macros'
+The release figures come from run ``release_1_2`` (*Hold repair recovery*, and the table in
+*Runs*), the layout of release 1.2 (commit ``00f5f88``, RTL of ``8e1ae74``). The outline,
+pins, clock tree, port arrivals, scan chains and power below are from that run unless another
+run is named. Figures that rest on the macros'
 typical-only Liberty views are marked as estimates.
 
 Outline
@@ -29,23 +29,23 @@ outline; ``make check-floorplan`` fails if the flow sizes the core from the netl
      - Source
    * - Die
      - 237.589 x 150.113 um (35,665 um\ :sup:`2`), the outline frozen at RTL freeze
-     - ``closure_regroup_eco`` database
+     - ``release_1_2`` database
    * - Core
      - 233.226 x 145.530 um, 2.16 um inside the die on the west and south, 2.20 um on the east
        and 2.42 um on the north (the rows end on the site grid)
-     - ``closure_regroup_eco`` database
+     - ``release_1_2`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
    * - Utilization
-     - 56.2% after routing, without fill and decap
-     - ``closure_regroup_eco``
+     - 54.9% after routing, without fill and decap
+     - ``release_1_2``
    * - Macros
      - ten, inside the core
-     - ``closure_regroup_eco`` database
+     - ``release_1_2`` database
    * - Metal
      - M1 to M7, nothing on M8, M9, V7, V8 or V9
-     - ``closure_regroup_eco``, ``make check-gds``
+     - ``release_1_2``, ``make check-gds``
 
 The block is a rectangle. Signals are routed on M2 to M7 and the power grid
 uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
@@ -69,7 +69,7 @@ perpendicular to the edge.
      - Ports
      - Layer
      - Region (um along the edge)
-     - Placed in ``closure_regroup_eco`` (um)
+     - Placed in ``release_1_2`` (um)
    * - west
      - ``feed_*`` (147 pins)
      - M4
@@ -131,53 +131,54 @@ from an ideal edge at the clock pin to every register and macro clock pin.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 10,025
-     - 240.3
-     - 261.8
-     - 304.8
-     - 64.6
+     - 10,074
+     - 228.8
+     - 247.8
+     - 273.3
+     - 44.5
    * - ``clk``
      - TT
-     - 10,025
-     - 187.0
-     - 204.5
-     - 244.1
-     - 57.1
+     - 10,074
+     - 178.9
+     - 196.8
+     - 218.0
+     - 39.1
    * - ``clk``
      - FF
-     - 10,025
-     - 157.4
-     - 173.0
-     - 210.8
-     - 53.3
+     - 10,074
+     - 151.5
+     - 168.6
+     - 189.5
+     - 37.9
    * - ``ring_clk``
      - SS
      - 164
-     - 72.8
-     - 79.1
-     - 86.1
-     - 13.3
+     - 73.7
+     - 79.2
+     - 85.3
+     - 11.6
    * - ``ring_clk``
      - TT
      - 164
-     - 58.0
-     - 63.3
-     - 69.4
-     - 11.5
+     - 58.8
+     - 63.4
+     - 68.4
+     - 9.6
    * - ``ring_clk``
      - FF
      - 164
-     - 49.7
-     - 54.6
-     - 60.4
-     - 10.7
+     - 50.5
+     - 54.9
+     - 59.4
+     - 8.9
 
-These figures are from run ``closure_regroup_eco``, timed on the written SPEF of each corner.
+These figures are from run ``release_1_2``, timed on the written SPEF of each corner.
 The specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at
-every corner. The latest sinks lie under the feed FIFO's entry 6 gate and the earliest under the
-hold buffer's store gate. After the tree the flow groups the sinks of sibling leaf nets again
-and puts delay buffers before the clock gates whose branches come early (*Gap-recovery block
-plan*, section "Floorplan and clocking"); run ``release_1_0``, without them, read 325.7 ps and
+every corner. The earliest sinks lie under the feed FIFO's entry 0 gate, and the latest are the
+statistics counters at SS and a scan lockup latch at TT and FF. The sink count includes the 49
+lockup latches. After the tree the flow groups the sinks of sibling leaf nets again and puts
+delay buffers before the clock gates whose branches come early (*Gap-recovery block plan*,
+section "Floorplan and clocking"); run ``release_1_0``, without them, read 325.7 ps and
 104.4 ps at SS.
 
 The port budgets below count from the mean clock arrival at the registers next to the ports,
@@ -196,36 +197,36 @@ not from the clock pin. Sign-off measures that arrival with the SDC's driving ce
      - Allowed (ps)
    * - ``clk``
      - SS
-     - 280.3
-     - 16.0
+     - 266.2
+     - 18.7
      - 55.6
    * - ``clk``
      - TT
-     - 215.4
-     - 12.8
+     - 207.3
+     - 11.6
      - 55.6
    * - ``clk``
      - FF
-     - 179.7
-     - 11.0
+     - 175.0
+     - 12.6
      - 55.6
    * - ``ring_clk``
      - SS
-     - 90.4
-     - 5.9
+     - 90.1
+     - 5.7
      - 500
    * - ``ring_clk``
      - TT
-     - 70.4
-     - 5.0
+     - 70.3
+     - 4.7
      - 500
    * - ``ring_clk``
      - FF
-     - 59.2
-     - 4.7
+     - 59.3
+     - 4.2
      - 500
 
-All figures are from ``closure_regroup_eco``. To keep the port budgets, the registers of the A/B
+All figures are from ``release_1_2``. To keep the port budgets, the registers of the A/B
 arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
 same time as the block's port registers do, which is the mean arrival in this table after the
 edge at the block's ``clk`` pin.
@@ -440,9 +441,10 @@ a cycle after the launching edge. A lockup latch adds no shift cycle and does no
      - as shifted in
      - passed
 
-The figures in this table are from the global placement of run ``scan_branch_place``. In that
-placement 49 of the 10,164 links between flops pass from one branch to another, each through a
-lockup latch, and the links add up to 41,189 um. The global placement of run
+The chain lengths and lockup latches are those of run ``release_1_2``, and its shift test on
+the final database passed on every chain. In the global placement of run ``scan_branch_place``,
+which stitched the same chains, 49 of the 10,164 links between flops pass from one branch to
+another, each through a lockup latch, and the links add up to 41,189 um. The global placement of run
 ``closure_regroup`` (release 1.1), which stitched the chains in strips of equal count from west to east, had 564 such
 links without lockup latches and 44,171 um of links (*Scan chains by clock branch*). The shift
 test is ``scripts/scan_shift_sim.py`` (``make scan-sim``), which writes the netlist of a
@@ -512,25 +514,25 @@ out.
      - Power (mW)
      - Note
    * - Clock network
-     - 4.94
+     - 5.08
      -
    * - Registers
-     - 4.19
+     - 4.22
      -
    * - Combinational logic
-     - 2.58
+     - 2.26
      -
    * - Macros
      - 46.87
      - estimate
    * - Total
-     - 58.57
+     - 58.42
      - estimate, 1.50 mW of it leakage
    * - Energy over the workload
-     - 2,167 nJ
+     - 2,161 nJ
      - estimate
 
-All figures are from ``closure_regroup_eco``. The macro figure is the sum of the macros' typical-only
+All figures are from ``release_1_2``. The macro figure is the sum of the macros' typical-only
 Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
 256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
 is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
@@ -634,14 +636,15 @@ boundary SDC needs no sign-off helper.
 Open items
 ----------
 
-No sign-off item is open: ``signoff run`` passed on run ``closure_regroup_eco`` with an empty
-``signoff/pending``, and the project's own checks passed on the same layout. Points for chip
-integration:
+No sign-off item is open: ``signoff run`` passed on run ``release_1_2`` with an empty
+``signoff/pending``, and the project's own checks passed on the same layout. Points for chip integration:
 
-- The hold margin is thin: +1.8 ps at FF on one scan shift path between two feed FIFO entries
-  (both modes). It is inside the block and involves no port; the port registers are within
-  16.0 ps of their mean clock arrival at SS.
-- IR drop at VDD is 1.99% against 2% in ``closure_regroup_eco`` (1.96% in ``release_1_0``): the
+- Hold at FF is +3.8 ps inside the block (both modes), and setup at SS is +12.0 ps. The ports
+  are not on those paths; the port registers are within 18.7 ps of their mean clock
+  arrival at SS.
+- Release 1.2's layout comes from a clean run brought forward at the ECO (*Hold repair
+  recovery*, "Release run release_1_2").
+- IR drop at VDD is 1.95% against 2% in ``release_1_2`` (1.99% in ``closure_regroup_eco``): the
   bump map above must be provided by the chip, and the chip's budget must leave that share to
   the block.
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
@@ -654,5 +657,5 @@ integration:
 - Every timing, power and IR figure that involves the macros rests on their typical-only views
   and is an estimate.
 - DRC was judged on 77 of the 384 windows that the deck draws, and the markers of the rules that
-  stock blocks also break were not judged (16 rules in ``closure_regroup_eco``). ASAP7 has no LVS deck, so LVS traced the metal to
+  stock blocks also break were not judged (17 rules in ``release_1_2``). ASAP7 has no LVS deck, so LVS traced the metal to
   the cell pins and extracted no device.

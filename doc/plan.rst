@@ -782,7 +782,9 @@ pins 4 ps more through the hold uncertainty of the macro clock pins. In run
 sign-off read scan links within one branch at most 2.2 ps lower and other register inputs at
 most 2.6 ps lower, macro data pins up to 9 ps and input ports up to 11 ps lower. On the
 extracted routed database the flow's timer and sign-off agree to 0.01 ps, so the ECO times it
-without these margins and repairs hold to 5 ps (``GAP_ECO_HOLD_MARGIN``). A single margin of
+without these margins, repairs hold to 5 ps (``GAP_ECO_HOLD_MARGIN``) and then routes the
+block again from its guides, since incremental detailed routing stops on this block with
+DRT-1231 where a kept wire ends on a scan flop's long pin bar. A single margin of
 15 ps for every class took 8,559 hold buffers at the tree in that run, most of them on scan links
 within one branch.
 

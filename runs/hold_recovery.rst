@@ -200,3 +200,79 @@ documents differ, so every stage before the ECO ran on the files of ``00f5f88``.
        buffers at a 5 ps margin; the block routed again, 0 markers after 9 passes, 28 min 35 s
    * - Final stage
      - setup +12.0 ps, hold +0.74 ps (flow's report on extracted wires)
+
+``signoff run`` in full, with the locked limits beside the clone, ended::
+
+   PASS  slack        42 of 42 items passed, 252 s
+   PASS  rtl          6 of 6 items passed, 3120 s
+   figures: ... cell_area_um2=8527.8 wire_length_um=4.8772e+05 power_mw=58.424 period_ns=1.111 setup_slack_ns=0.012027 hold_slack_ns=0.003829 ...
+   SIGNOFF PASS gap_recovery: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks all passed on the same layout (13 of 13: floorplan, scan and Vt mix,
+their bad inputs, GDS layers, clock tree, scan shift through all nine chains, four-state
+simulation, views and their read-back), and so did the hold buffer count and its bad input.
+
+Against release 1.1, on the final databases and sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - ``closure_regroup_eco`` (1.1)
+     - ``release_1_2``
+   * - Hold buffers, scan link within one branch
+     - 3,176
+     - 60
+   * - Hold buffers, scan link between branches
+     - 823
+     - 0 (49 lockup latches)
+   * - Hold buffers, scan link with functional loads
+     - 493
+     - 2
+   * - Hold buffers, input port
+     - 1,317
+     - 496
+   * - Hold buffers, macro data pin
+     - 1,231
+     - 694
+   * - Hold buffers, register or output port
+     - 2,025
+     - 1,783
+   * - Hold buffers in all
+     - 9,065 (660.8 um\ :sup:`2`)
+     - 3,035 (221.3 um\ :sup:`2`)
+   * - Instances without fill and decap
+     - 71,680
+     - 65,644
+   * - Cell area
+     - 8,962.4 um\ :sup:`2`
+     - 8,527.8 um\ :sup:`2`
+   * - Power at TT on the workload
+     - 58.6 mW (hold buffers 0.421 mW)
+     - 58.4 mW (hold buffers 0.123 mW)
+   * - Hold at FF, both modes
+     - +1.8 ps
+     - +3.8 ps
+   * - Hold at SS and TT
+     - +29.8 ps, +16.5 ps
+     - +18.0 ps, +11.5 ps
+   * - Setup, ``func`` at SS
+     - +26.1 ps
+     - +12.0 ps
+   * - Clock skew at SS, TT, FF
+     - 64.6, 57.1, 53.3 ps
+     - 44.5, 39.1, 37.9 ps
+   * - Static IR drop, VDD / VSS
+     - 1.99% / 1.35%
+     - 1.95% / 1.35%
+   * - Detailed routing
+     - 0 markers after 7 passes, 51 min on 8 threads
+     - 0 markers after 10 passes, 39 min 42 s on 11 threads; the ECO's 9 passes, 28 min 35 s
+       on 15 threads
+
+The hold buffers fell to a third, and the area that they free (439.5 um\ :sup:`2`) is 4.9% of
+the cell area of release 1.1. Setup at SS fell from +26.1 to +12.0 ps. The ECO's session read
++21.0 ps after its repair, on the wires of the route stage, and the route from scratch took it
+to +12.0 ps (worst endpoint ``u_hold.link_cell[1]``). Setup is still met, but the ECO's route
+spends margin that a later change may need.

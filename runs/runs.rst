@@ -219,6 +219,17 @@ of ``8e1ae74``.
      -
      - 5,919 router markers after the first pass, 894 after the second; DRT-1231 in the third
      - 23 cells added (6 slew, 17 hold buffers); 1,096 nets routed again
+   * - ``release_1_2``
+     - ``8e1ae74``
+     - GDS and full sign-off (a clean clone of ``36c31ba`` to routing, brought forward to
+       ``00f5f88`` for the ECO and after): ``SIGNOFF PASS``
+     - +12.0
+     - 0.0
+     - +3.8 at FF
+     - 0 at global routing
+     - 0 router markers; deck clean in 77 of 384 windows
+     - 65,644 instances, 3,035 hold buffers, 54.9% utilization; clock skew 44.5 ps at SS; IR
+       drop 1.95% / 1.35%
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
