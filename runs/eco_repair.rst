@@ -227,7 +227,15 @@ On the routed database of run ``release_1_2`` (15 threads):
    * - After the ECO (final stage's extraction)
      - setup +12.0 ps, hold +0.74 ps on a macro data pin (flow's report, both corners)
 
-The route from scratch moved hold on the worst path, a data pin of
-``u_update.u_range_mem_0``, from the 5 ps that the repair left on the old wires to +0.74 ps,
-and setup from +21.0 to +12.0 ps. The ECO does not time the database again after routing, so
-the final stage and sign-off are the first to see these figures.
+The final stage's report read the worst hold, on data pin ``wd_in[11]`` of
+``u_update.u_range_mem_0``, at +0.74 ps. That report reads one SPEF for both corners; sign-off,
+one corner a session, read +4.3 ps on the same pin and +3.8 ps at worst at FF. The route from
+scratch took setup from +21.0 to +12.0 ps. The ECO does not time the database again after
+routing, so the final stage and sign-off are the first to see these figures.
+
+``make eco-planted`` was started again with this ECO on the routed database of release 1.1
+(run ``eco_planted_full``, 3 threads, beside the release run's sign-off). The Vt swap took the
+planted miss from -11.6 to -10.1 ps, the repair added 22 cells, 66,123 nets were taken off, and
+detailed routing read 27,010 markers after its first pass. It read 4,599 markers after
+the second pass and was still routing, on 3 threads, when release 1.2 was recorded, so neither
+half of the target's check has run on this ECO.

@@ -208,6 +208,9 @@ documents differ, so every stage before the ECO ran on the files of ``00f5f88``.
    figures: ... cell_area_um2=8527.8 wire_length_um=4.8772e+05 power_mw=58.424 period_ns=1.111 setup_slack_ns=0.012027 hold_slack_ns=0.003829 ...
    SIGNOFF PASS gap_recovery: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``signoff run --release`` then ran on the same build, after the recording run, and ended
+``SIGNOFF PASS gap_recovery: 29 passed`` (``record`` among them).
+
 The project's own checks all passed on the same layout (13 of 13: floorplan, scan and Vt mix,
 their bad inputs, GDS layers, clock tree, scan shift through all nine chains, four-state
 simulation, views and their read-back), and so did the hold buffer count and its bad input.

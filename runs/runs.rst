@@ -230,6 +230,16 @@ of ``8e1ae74``.
      - 0 router markers; deck clean in 77 of 384 windows
      - 65,644 instances, 3,035 hold buffers, 54.9% utilization; clock skew 44.5 ps at SS; IR
        drop 1.95% / 1.35%
+   * - ``eco_planted_full``
+     - ``8e1ae74``
+     - ``make eco-planted`` at ``00f5f88`` on the routed database of ``closure_regroup`` (the
+       block routed again after the repair); not finished when recorded
+     - +26.1
+     - 0.0
+     - -10.1 at FF after the swap, planted
+     -
+     - 27,010 router markers after the first pass, 4,599 after the second
+     - 22 cells added; 66,123 nets routed again
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),

@@ -10,7 +10,7 @@ clocked at 900 MHz, with ten SRAM macros and 55,065 synthesized cells.
 
 ![Floorplan of gap_recovery](runs/layout.png)
 
-The picture (`make layout-picture`, run `closure_regroup_eco`) shows the routed block from above:
+The picture (`make layout-picture`, run `release_1_2`) shows the routed block from above:
 the ten macros in dark grey, the standard cells colored by unit (orange: sequence check and
 interval set, light blue: deadline heap, green: request issuer, pink: hold buffer, red: feed
 ingress, yellow: fill ingress, dark blue: output merge, grey: ring, control, clock and repair
@@ -25,77 +25,91 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 ## Status
 
-The block is **signed off**: `signoff run` in full (both modes, every corner) ended
-`SIGNOFF PASS` on the layout of run `closure_regroup_eco`, with no open item in
-`signoff/pending` (27 checks passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults and record). The project's own checks on that layout all pass, the clock tree check
-among them (skew 64.6 ps at SS, 57.1 ps at TT and 53.3 ps at FF against 80 ps).
+Release 1.2 is **signed off:** `signoff run` in full (both modes, every corner) ended
+`SIGNOFF PASS` on the layout of run `release_1_2` (28 checks passed, `lock` among them; not applicable: frozen, antenna, rebuilt, levels, faults and record), and `signoff run --release`
+(the release bars, in a run of its own after the recording run) ended `SIGNOFF PASS` too,
+with 29 checks passed, `record` among them. The project's own checks on that layout all pass, the clock tree check among
+them (skew 44.5 ps at SS, 39.1 ps at TT and 37.9 ps at FF against 80 ps).
 
-How that layout was made (`runs/closure.rst`, "Run closure_regroup"): one
-`make signoff FLOW_CORES=8 SIGNOFF_JOBS=8` from a clean clone of `e68dd7b` with an empty `HOME`
-ran synthesis, placement, the clock tree and routing (run `closure_regroup`; the clone was
-brought forward to `3126499` during global placement, a fix in a file that only the tree stage
-reads). Its sign-off met data slew and clock pin slew for the first time and left one hold
-path at -0.889 ps at FF. The ECO stage then gained a hold repair by Vt swaps of clock leaf
-buffers (`ff65335`); a clone of that commit took the routed database of `closure_regroup`,
-ran the ECO, final stage, own checks and views (run `closure_regroup_eco`: three swaps, hold
-+1.8 ps), and was brought forward to `eb7a7db` (the emptied list of open items) for
-`signoff run`. The flow files of `eb7a7db` are those of these runs; a single clean
-`make signoff` of `eb7a7db` has not been run.
+How that layout was made (`runs/hold_recovery.rst`, "Release run release_1_2"): one
+`make signoff FLOW_CORES=11 SIGNOFF_JOBS=11` from a clean clone of `36c31ba` with an empty
+`HOME` ran synthesis, placement, the clock tree, global routing and detailed routing. It was
+stopped once the routed database was written, because the ECO of that commit routes
+incrementally, and an ECO run of that kind had stopped with DRT-1231. The clone was brought
+forward to `00f5f88`, whose ECO routes the block again from its guides, and `make eco` and
+`make signoff` ran from the routed database. Between the two commits only the ECO's script, a
+comment and documents differ. **A single clean `make signoff` of `00f5f88` has not been run.**
 
-`lock` reads as not applicable in that run's clone, which has no locked limits beside it; in
-this checkout `signoff run --only lock` passes.
+What release 1.2 changed, each with its record:
 
-The closure steps that took the block there, each with its run (`runs/closure.rst`):
-
-- Clock pin slew and skew: the tree builder clusters no sinks of a gated net under 200 sinks,
-  so the leaves of each feed and fill FIFO entry gate drove flops up to 50 um away. After the
-  tree the sinks of sibling leaf nets are grouped again by location with each leaf buffer in
-  their middle (`flow/scripts/cts_regroup.tcl`), and clock gates whose branch comes early get
-  a delay buffer (`flow/scripts/cts_balance.tcl`). Skew at SS went from 104.4 ps
-  (`release_1_0`) and 88.4 ps (`closure_leaf`) to 64.6 ps; clock pin slew at TT from
-  116.5 ps on 23 pins to 47.6 ps at worst.
-- Data slew: the flow's repair caps fanout at 40 sinks, so no net of 59 to 99 sinks is left to
-  be routed on M2 and M3 (0.380 ns at SS in `release_1_0`; met).
-- Hold at FF: a 15 ps margin before routing (10 ps before), and the ECO's clock leaf swaps on
-  the routed database (-1.3 ps in `release_1_0`, -0.889 ps before the ECO, +1.8 ps after).
-
-The ECO's buffer repair on the routed database (`GAP_ECO_REPAIR`) stays off: its incremental
-detailed routing stops with DRT-1231 (six trials, `runs/closure.rst`).
+- Hold buffers by path class (`runs/hold_recovery.rst`): 9,065 in release 1.1, 3,176 of them
+  on scan links within one clock branch, where the flow's blanket 15 ps margin was larger than
+  the 2.2 ps that routing costs such a link. The flow's log undercounted them (6,701), since
+  OpenROAD's hold repair restarts its count whenever it takes an insertion back.
+- Scan chains by clock branch with lockup latches (`runs/scan_branch.rst`): 49 links between
+  branches, each through a `DLLx1` latch, against 564 links without one.
+- Hold margins by path class, from the flow's estimate against sign-off: 4 ps for register
+  inputs, 12 ps for input ports and 8 ps for macro data pins, and the ECO takes the rest.
+- ECO buffer repair on the routed database, on by default (`runs/eco_repair.rst`): the cause of
+  DRT-1231 is a kept wire end on a scan flop's 1 um pin bar across a router worker border, also
+  on an unchanged database. The ECO therefore routes the block again from its guides after the
+  repair (88 hold buffers and 0 markers after 9 passes in `release_1_2`).
 
 ## Targets and results
 
-Every figure is from run `closure_regroup_eco` (flow files of `eb7a7db`) unless another run is
-named. The block is one flat level, so the timing that sign-off reports is the flat timing of
-the block. Figures that rest on the fakeram macros use their typical-only Liberty views and are
-estimates.
+Every figure is from run `release_1_2` unless another run is named. The block is one flat
+level, so the timing that sign-off reports is the flat timing of the block. Figures that rest
+on the fakeram macros use their typical-only Liberty views and are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0 or more slack | +26.1 ps in `func` at SS (extracted), +252.3 ps in `shift`; TT and FF met |
-| Hold | 0 or more slack at SS and FF | +1.8 ps at FF, both modes; +29.8 ps at SS, +16.5 ps at TT |
+| Core clock, setup | 1,111 ps at SS, 0 or more slack | +12.0 ps in `func` at SS (extracted), +319.7 ps in `shift`; TT and FF met |
+| Hold | 0 or more slack at SS and FF | +3.8 ps at FF, both modes; +18.0 ps at SS, +11.5 ps at TT |
 | Ring clock | 10 ns, asynchronous | met in both modes at every corner |
 | Feed rate | 115 Gb/s | 115.21 Gb/s (bench `test=workload`) |
 | Idle in-order latency | at most 7 cycles | 6 cycles (bench `test=latency`) |
 | Drain rate | the 100 Gb/s rate at the benchmark frame sizes (*Gap-recovery block plan*, "Drain rate") | 1.000 beats a cycle at 64 to 1,518 bytes; 0.714 for 65 to 80 byte frames, below 0.817 (bench `test=hold`) |
-| Cells | about 48,000 (estimate) | 55,065 synthesized; 71,680 instances after routing without fill and decap (6,701 hold buffers) |
-| Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 56.2% utilization after routing |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 304.8 / 64.6 ps, TT 244.1 / 57.1 ps, FF 210.8 / 53.3 ps (`make check-clock-tree`, written SPEF) |
-| Clock pin slew | sign-off's 60 ps at TT | met: 47.6 ps worst |
+| Cells | about 48,000 (estimate) | 55,065 synthesized; 65,644 instances after routing without fill and decap, 3,035 of them hold buffers (`make hold-buffers`) |
+| Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 54.9% utilization after routing |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 273.3 / 44.5 ps, TT 218.0 / 39.1 ps, FF 189.5 / 37.9 ps (`make check-clock-tree`, written SPEF) |
+| Clock pin slew | sign-off's 60 ps at TT | met: 28.4 ps worst |
 | Data slew | Liberty's limit at SS | met at every corner, both modes |
-| SLVT share | at most 32% of instances | 7.4% (fill and decap left out) |
+| SLVT share | at most 32% of instances | 8.1% (fill and decap left out) |
 | Signal layers | M1 to M7 | routed on M2 to M7; no M8, M9, V7, V8 or V9 shape in the GDS |
-| Routing | no marker, open or short | none (detailed routing reached 0 markers in 7 passes, 51 minutes) |
+| Routing | no marker, open or short | none (the ECO's routing reached 0 markers in 9 passes) |
 | Strap share | at most 30% of M6 and M7 tracks | M6 20.5%, M7 26.6% |
-| Static IR drop | at most 2% per rail | VDD 1.99%, VSS 1.35%, at 58.6 mW with the bumps of `doc/integration.rst` |
-| Power | (figure only) | 58.6 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
+| Static IR drop | at most 2% per rail | VDD 1.95%, VSS 1.35%, at 58.4 mW with the bumps of `doc/integration.rst` |
+| Power | (figure only) | 58.4 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
 | Function levels | bench, mutants, coverage | bench (16 items), mutants and coverage pass in `signoff run` |
-| Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass |
+| Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass (compared with `scan_en` at 0; the 49 lockup latches are listed under `[[allow]]`) |
 | DRC and LVS | no class of error beyond a stock block's | `drc` passes on the 77 windows it draws; `lvs` passes (no ASAP7 LVS deck: metal traced to the cell pins) |
 
-Runs are recorded in `runs/runs.rst`, with a record for each (`runs/closure.rst` for the
-closure and release runs, `runs/ir_grid.rst` for the grid and bump map). `runs/signoff.csv`
-holds the figures that `signoff run --record` wrote in run `closure_regroup_eco`.
+Runs are recorded in `runs/runs.rst`, with a record for each (`runs/hold_recovery.rst` for
+release 1.2, `runs/closure.rst` for the closure and earlier release runs, `runs/ir_grid.rst`
+for the grid and bump map). `runs/signoff.csv` holds the figures that `signoff run --record`
+wrote in run `release_1_2`.
+
+## Release 1.2
+
+Release 1.2 is commit `00f5f88`, the commit whose ECO, final stage and sign-off made run
+`release_1_2`; its stages before the ECO ran from a clean clone of `36c31ba`, whose files for
+those stages are the same. Against 1.1 it stitches the scan chains by clock branch with lockup
+latches, sets the flow's hold margins by path class, and turns on the ECO's buffer repair with
+the block routed again after it. It adds the hold buffer count by path class
+(`make hold-buffers`), the hold correlation (`make hold-endpoints`), the scan order for the
+pattern generator (`make scan-order`) and the planted ECO check (`make eco-planted`).
+
+| Item | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Hold buffers (`make hold-buffers`) | 9,065 | 3,035 |
+| Hold buffer area | 660.8 um² | 221.3 um² |
+| Instances without fill and decap | 71,680 | 65,644 |
+| Cell area | 8,962.4 um² | 8,527.8 um² |
+| Power at TT on the workload | 58.6 mW | 58.4 mW |
+| Hold at FF, both modes | +1.8 ps | +3.8 ps |
+| Setup, `func` at SS | +26.1 ps | +12.0 ps |
+| Static IR drop, VDD / VSS | 1.99% / 1.35% | 1.95% / 1.35% |
+| Detailed routing | 51 minutes on 8 threads | 39.7 minutes on 11 threads, and 28.6 minutes on 15 in the ECO |
 
 ## Release 1.1
 
@@ -175,10 +189,11 @@ can be a link to another disk.
 | `make eco-planted` | The ECO on a copy of the routed database in which one scan link misses hold; passes only when the repaired copy meets hold with no routing marker and the same check fails on the copy before the repair |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
-`bash .ci/run` from a clean clone with an empty `HOME` took 18 minutes 4 seconds on all 15
-threads of a quiet machine (14 of 14 steps passed, commit `b689906`), within its 20-minute aim,
-and 21 minutes 23 seconds with `CI_THREADS=7` beside a sign-off run (14 of 14, commit
-`1b2419f`; the commits after it change records and documents only).
+`bash .ci/run` from a clean clone with an empty `HOME` took 29 minutes with `CI_THREADS=6`
+beside a sign-off run (15 of 15 steps passed, commit `48f1378`; the commits after it change
+documents only), and 40 minutes with `CI_THREADS=4` beside two layout runs (15 of 15, commit
+`470364b`). On all 15 threads of a quiet machine it took 18 minutes 4 seconds at commit
+`b689906`, with one step fewer; the quiet-machine time of the current steps was not measured.
 
 Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
 (a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, a bypassed
@@ -187,22 +202,28 @@ lockup latch, an M8 box, a late macro clock, M9 routing, a hold buffer cut from 
 
 ## Open items and weak points
 
-No sign-off item is open. Weak points:
+No sign-off item is open, and `signoff/pending` is empty. Weak points:
 
-- The ECO stage repairs setup by Vt swaps and hold by swapping clock leaf buffers to LVT; it
-  cannot yet add cells on the routed database. The buffer repair (`GAP_ECO_REPAIR=1`) stops in
-  incremental detailed routing with DRT-1231 on the scan pins of flops whose pins the repair
-  moved to a new net; six trials (`runs/closure.rst`) ruled out stale access points and wires
-  around the pin, and the cause is not found. The hold swaps stop at the first path whose
-  launching leaf buffer is already LVT, so a later layout with a worse shift path may need more.
-- The hold margin is thin: +1.8 ps at FF on one scan shift path between two feed FIFO entries,
-  whose capture clock (entry 1's gate) arrives about 50 ps after the launch clock (entry 0's).
+- The release layout did not come from one clean `make signoff` of its commit: the clean run of
+  `36c31ba` was brought forward to `00f5f88` at the ECO (Status). The stages before the ECO
+  read the same file contents in both commits.
+- The ECO routes the whole block again after its repair, because incremental detailed routing
+  on this block stops with DRT-1231 on kept wire ends (`runs/eco_repair.rst`). That costs
+  about as long as the route stage (28.6 minutes on 15 threads), and it moves every wire: setup
+  at SS went from +21.0 ps before the ECO to +12.0 ps after it, and the ECO does not time the
+  database again after routing. The planted ECO check (`make eco-planted`) was started with this ECO
+  on the routed database of release 1.1 and had not finished when release 1.2 was recorded
+  (`runs/eco_repair.rst`); it has not passed with the ECO as released.
+- Hold buffers on functional paths stay (1,783 on register and output paths and 694 on macro
+  data pins in `release_1_2`); the fakeram macros ask for 50 ps of hold on every data pin.
+- The branch walk from a clock pin to its clock gate is written three times (the floorplan
+  check, the scan order and the hold buffer count), and a fourth time in Tcl in the stitch.
 - Neither the regrouping nor the balancing is in the tree builder: both edit its tree after the
   fact, and their aims (55 ps estimated skew, one split for spread leaves) were set from the
   runs of this block only.
-- IR drop at VDD is 1.99% against 2% in `closure_regroup_eco` (1.96% in `release_1_0`, 1.64%
-  in `closure_release`): the margin is thin. The bump map in `doc/integration.rst` is offset
-  toward the heap regfiles, and the chip must provide it.
+- IR drop at VDD is 1.95% against 2% in `release_1_2` (1.99% in `closure_regroup_eco`): the
+  margin is thin. The bump map in `doc/integration.rst` is offset toward the heap regfiles,
+  and the chip must provide it.
 - The drain engine sustains 0.714 beats a cycle for packets of 5 beats (65 to 80 bytes), below
   the 0.817 that a 100 Gb/s port can deliver for 65-byte frames; every benchmark frame size
   drains at 1.000. The bench checks the benchmark sizes only (review finding 25).
