@@ -7,10 +7,10 @@ decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, cloc
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-The release figures come from run ``release_1_2`` (*Hold repair recovery*, and the table in
-*Runs*), the layout of release 1.2 (commit ``00f5f88``, RTL of ``8e1ae74``). The outline,
-pins, clock tree, port arrivals, scan chains and power below are from that run unless another
-run is named. Figures that rest on the macros'
+The release figures come from run ``release_1_2_clean`` (*Hold repair recovery*, and the table
+in *Runs*), one clean ``make signoff`` of release 1.2 (commit ``386746a``, RTL of
+``8e1ae74``). The outline, pins, clock tree, port arrivals, scan chains and power below are
+from that run unless another run is named. Figures that rest on the macros'
 typical-only Liberty views are marked as estimates.
 
 Outline
@@ -29,23 +29,23 @@ outline; ``make check-floorplan`` fails if the flow sizes the core from the netl
      - Source
    * - Die
      - 237.589 x 150.113 um (35,665 um\ :sup:`2`), the outline frozen at RTL freeze
-     - ``release_1_2`` database
+     - ``release_1_2_clean`` database
    * - Core
      - 233.226 x 145.530 um, 2.16 um inside the die on the west and south, 2.20 um on the east
        and 2.42 um on the north (the rows end on the site grid)
-     - ``release_1_2`` database
+     - ``release_1_2_clean`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
    * - Utilization
      - 54.9% after routing, without fill and decap
-     - ``release_1_2``
+     - ``release_1_2_clean``
    * - Macros
      - ten, inside the core
-     - ``release_1_2`` database
+     - ``release_1_2_clean`` database
    * - Metal
      - M1 to M7, nothing on M8, M9, V7, V8 or V9
-     - ``release_1_2``, ``make check-gds``
+     - ``release_1_2_clean``, ``make check-gds``
 
 The block is a rectangle. Signals are routed on M2 to M7 and the power grid
 uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
@@ -69,7 +69,7 @@ perpendicular to the edge.
      - Ports
      - Layer
      - Region (um along the edge)
-     - Placed in ``release_1_2`` (um)
+     - Placed in ``release_1_2_clean`` (um)
    * - west
      - ``feed_*`` (147 pins)
      - M4
@@ -172,7 +172,7 @@ from an ideal edge at the clock pin to every register and macro clock pin.
      - 59.4
      - 8.9
 
-These figures are from run ``release_1_2``, timed on the written SPEF of each corner.
+These figures are from run ``release_1_2_clean``, timed on the written SPEF of each corner.
 The specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at
 every corner. The earliest sinks lie under the feed FIFO's entry 0 gate, and the latest are the
 statistics counters at SS and a scan lockup latch at TT and FF. The sink count includes the 49
@@ -226,7 +226,7 @@ not from the clock pin. Sign-off measures that arrival with the SDC's driving ce
      - 4.2
      - 500
 
-All figures are from ``release_1_2``. To keep the port budgets, the registers of the A/B
+All figures are from ``release_1_2_clean``. To keep the port budgets, the registers of the A/B
 arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
 same time as the block's port registers do, which is the mean arrival in this table after the
 edge at the block's ``clk`` pin.
@@ -441,7 +441,7 @@ a cycle after the launching edge. A lockup latch adds no shift cycle and does no
      - as shifted in
      - passed
 
-The chain lengths and lockup latches are those of run ``release_1_2``, and its shift test on
+The chain lengths and lockup latches are those of run ``release_1_2_clean``, and its shift test on
 the final database passed on every chain. In the global placement of run ``scan_branch_place``,
 which stitched the same chains, 49 of the 10,164 links between flops pass from one branch to
 another, each through a lockup latch, and the links add up to 41,189 um. The global placement of run
@@ -532,7 +532,7 @@ out.
      - 2,161 nJ
      - estimate
 
-All figures are from ``release_1_2``. The macro figure is the sum of the macros' typical-only
+All figures are from ``release_1_2_clean``. The macro figure is the sum of the macros' typical-only
 Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
 256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
 is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
@@ -636,15 +636,13 @@ boundary SDC needs no sign-off helper.
 Open items
 ----------
 
-No sign-off item is open: ``signoff run`` passed on run ``release_1_2`` with an empty
+No sign-off item is open: ``signoff run`` passed on run ``release_1_2_clean`` with an empty
 ``signoff/pending``, and the project's own checks passed on the same layout. Points for chip integration:
 
 - Hold at FF is +3.8 ps inside the block (both modes), and setup at SS is +12.0 ps. The ports
   are not on those paths; the port registers are within 18.7 ps of their mean clock
   arrival at SS.
-- Release 1.2's layout comes from a clean run brought forward at the ECO (*Hold repair
-  recovery*, "Release run release_1_2").
-- IR drop at VDD is 1.95% against 2% in ``release_1_2`` (1.99% in ``closure_regroup_eco``): the
+- IR drop at VDD is 1.95% against 2% in ``release_1_2_clean`` (1.99% in ``closure_regroup_eco``): the
   bump map above must be provided by the chip, and the chip's budget must leave that share to
   the block.
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
@@ -657,5 +655,5 @@ No sign-off item is open: ``signoff run`` passed on run ``release_1_2`` with an 
 - Every timing, power and IR figure that involves the macros rests on their typical-only views
   and is an estimate.
 - DRC was judged on 77 of the 384 windows that the deck draws, and the markers of the rules that
-  stock blocks also break were not judged (17 rules in ``release_1_2``). ASAP7 has no LVS deck, so LVS traced the metal to
+  stock blocks also break were not judged (17 rules in ``release_1_2_clean``). ASAP7 has no LVS deck, so LVS traced the metal to
   the cell pins and extracted no device.

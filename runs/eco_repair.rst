@@ -233,9 +233,43 @@ one corner a session, read +4.3 ps on the same pin and +3.8 ps at worst at FF. T
 scratch took setup from +21.0 to +12.0 ps. The ECO does not time the database again after
 routing, so the final stage and sign-off are the first to see these figures.
 
-``make eco-planted`` was started again with this ECO on the routed database of release 1.1
-(run ``eco_planted_full``, 3 threads, beside the release run's sign-off). The Vt swap took the
+``make eco-planted`` was started with this ECO on the routed database of release 1.1 (run
+``eco_planted_full_1_1``, 3 threads, beside the release run's sign-off). The Vt swap took the
 planted miss from -11.6 to -10.1 ps, the repair added 22 cells, 66,123 nets were taken off, and
-detailed routing read 27,010 markers after its first pass. It read 4,599 markers after
-the second pass and was still routing, on 3 threads, when release 1.2 was recorded, so neither
-half of the target's check has run on this ECO.
+detailed routing read 27,010 markers after its first pass and 4,599 after the second. The run
+ended with its session before routing finished, so it has no result.
+
+Planted hold miss on the release database
+-----------------------------------------
+
+Run ``eco_planted_full``: ``make eco-planted FLOW_CORES=4`` at ``386746a``, on a copy of the
+build of run ``release_1_2_clean`` (its routed database ``5_route.odb``, the route stage's
+output before any ECO), with the one planted hold miss of ``tests/cases/eco_hold_miss.sdc``. It
+ran beside that run's sign-off, and ended ``eco-planted: PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - Extracted, before the ECO
+     - setup +21.0 ps, hold -11.7 ps at FF on the planted link (from
+       ``u_hold.context_sequence[1][13]``)
+   * - Vt swap of a clock leaf buffer
+     - 1 (``clkbuf_leaf_89_clk_regs``), hold -11.7 to -10.1 ps
+   * - Buffer repair
+     - 7 buffers on 4 nets for slew, 95 hold buffers (102 cells added), 196 nets touched
+   * - Nets routed again
+     - 59,993
+   * - Detailed routing
+     - 25,970 markers after the first pass, 0 after the ninth; 2,505 s on 4 threads
+   * - ``eco_check`` on the repaired database (``6_1_fill.odb``)
+     - worst hold +3.5 ps, worst setup +15.6 ps, 0 markers: ``eco_check: PASS``
+   * - ``eco_check`` on the database before the repair (``5_5_eco_apply.odb``)
+     - worst hold -10.1 ps: ``eco_check: FAIL hold misses by 10.1 ps``, as the target requires
+
+The whole target took 47 minutes on 4 threads, 42 of them in detailed routing. The ECO of the
+release run itself, on the same routed database without the planted miss, is the table above
+as repeated in run ``release_1_2_clean``: 2 leaf swaps, 88 hold buffers, 0 markers after 9
+passes in 1,037 s on 11 threads.

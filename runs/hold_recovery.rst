@@ -279,3 +279,51 @@ the cell area of release 1.1. Setup at SS fell from +26.1 to +12.0 ps. The ECO's
 +21.0 ps after its repair, on the wires of the route stage, and the route from scratch took it
 to +12.0 ps (worst endpoint ``u_hold.link_cell[1]``). Setup is still met, but the ECO's route
 spends margin that a later change may need.
+
+Clean release run ``release_1_2_clean``
+---------------------------------------
+
+One ``make signoff FLOW_CORES=11 SIGNOFF_JOBS=11`` on a clean clone of ``386746a`` (the release
+commit, whose flow, constraint and sign-off files are those of ``00f5f88``), with an empty
+``HOME``, an empty ``build/`` and the locked limits beside the clone, ran from 09:45 to 11:49 on
+2026-12-22 (2 h 3 min) and ended with every step passed. For its last 23 minutes run
+``eco_planted_full`` (4 threads) ran beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Stage
+     - ``release_1_2_clean``
+   * - Synthesis to the clock tree
+     - 2,784 hold buffers at the tree, 163 at global routing, as in ``release_1_2``
+   * - Detailed routing
+     - 25,852 markers after the first pass, 0 after the tenth; 17 min 25 s on 11 threads
+   * - ECO
+     - extracted setup +21.0 ps, hold -3.4 ps; two clock leaf swaps (-1.1 ps); 88 hold
+       buffers; the block routed again, 25,800 markers after the first pass, 0 after the
+       ninth, 1,037 s
+   * - Own checks
+     - 15 of 15 passed: floorplan, scan and Vt mix, their bad inputs, GDS layers, clock tree,
+       scan shift through all nine chains, four-state simulation, views and their read-back,
+       and the hold buffer count with its bad input (the run's closing line, ``17 passed, 0
+       failed``, counts the two ``signoff run`` steps too)
+
+``signoff run`` in full ended::
+
+   PASS  slack        42 of 42 items passed, 126 s
+   PASS  rtl          6 of 6 items passed, 1716 s
+   figures: ... cell_area_um2=8527.8 wire_length_um=4.8772e+05 power_mw=58.424 period_ns=1.111 setup_slack_ns=0.012027 hold_slack_ns=0.003829 ...
+   SIGNOFF PASS gap_recovery: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``signoff run --release`` on the same build ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS gap_recovery: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ``runs/signoff.csv`` that it wrote is byte for byte the one of ``release_1_2``, the hold
+buffer count gives the same 3,035 by class as the table above, and ``make layout-picture`` on
+its final database gives the same picture. The flow repeats exactly at 11 threads, so every
+figure of ``release_1_2`` above is also this run's, and the release's figures name this run.
+Detailed routing took 17 min 25 s here against 39 min 42 s in ``release_1_2``, which shared the
+machine with other runs.

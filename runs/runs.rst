@@ -230,16 +230,38 @@ of ``8e1ae74``.
      - 0 router markers; deck clean in 77 of 384 windows
      - 65,644 instances, 3,035 hold buffers, 54.9% utilization; clock skew 44.5 ps at SS; IR
        drop 1.95% / 1.35%
-   * - ``eco_planted_full``
+   * - ``eco_planted_full_1_1``
      - ``8e1ae74``
      - ``make eco-planted`` at ``00f5f88`` on the routed database of ``closure_regroup`` (the
-       block routed again after the repair); not finished when recorded
+       block routed again after the repair); ended with its session in detailed routing
      - +26.1
      - 0.0
      - -10.1 at FF after the swap, planted
      -
      - 27,010 router markers after the first pass, 4,599 after the second
      - 22 cells added; 66,123 nets routed again
+   * - ``release_1_2_clean``
+     - ``8e1ae74``
+     - GDS and full sign-off, one clean ``make signoff`` of ``386746a`` (11 threads, 2 h 3 min):
+       ``SIGNOFF PASS``, and ``--release`` passes
+     - +12.0
+     - 0.0
+     - +3.8 at FF
+     - 0 at global routing
+     - 0 router markers after 10 passes (17 min 25 s), the ECO's after 9 (17 min 17 s); deck
+       clean in 77 of 384 windows
+     - 65,644 instances, 3,035 hold buffers, 54.9% utilization; clock skew 44.5 ps at SS; IR
+       drop 1.95% / 1.35%; every figure equal to ``release_1_2``
+   * - ``eco_planted_full``
+     - ``8e1ae74``
+     - ``make eco-planted`` at ``386746a`` on the routed database of ``release_1_2_clean`` with
+       one planted hold miss: ``eco-planted: PASS``
+     - +15.6 after the ECO
+     - 0.0
+     - -10.1 at FF after the swap, planted; +3.5 after the ECO
+     -
+     - 0 router markers after 9 passes (2,505 s on 4 threads)
+     - 102 cells added (95 hold buffers); 59,993 nets routed again
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),

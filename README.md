@@ -10,7 +10,7 @@ clocked at 900 MHz, with ten SRAM macros and 55,065 synthesized cells.
 
 ![Floorplan of gap_recovery](runs/layout.png)
 
-The picture (`make layout-picture`, run `release_1_2`) shows the routed block from above:
+The picture (`make layout-picture`, run `release_1_2_clean`) shows the routed block from above:
 the ten macros in dark grey, the standard cells colored by unit (orange: sequence check and
 interval set, light blue: deadline heap, green: request issuer, pink: hold buffer, red: feed
 ingress, yellow: fill ingress, dark blue: output merge, grey: ring, control, clock and repair
@@ -25,20 +25,18 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 ## Status
 
-Release 1.2 is **signed off:** `signoff run` in full (both modes, every corner) ended
-`SIGNOFF PASS` on the layout of run `release_1_2` (28 checks passed, `lock` among them; not applicable: frozen, antenna, rebuilt, levels, faults and record), and `signoff run --release`
-(the release bars, in a run of its own after the recording run) ended `SIGNOFF PASS` too,
-with 29 checks passed, `record` among them. The project's own checks on that layout all pass, the clock tree check among
-them (skew 44.5 ps at SS, 39.1 ps at TT and 37.9 ps at FF against 80 ps).
-
-How that layout was made (`runs/hold_recovery.rst`, "Release run release_1_2"): one
-`make signoff FLOW_CORES=11 SIGNOFF_JOBS=11` from a clean clone of `36c31ba` with an empty
-`HOME` ran synthesis, placement, the clock tree, global routing and detailed routing. It was
-stopped once the routed database was written, because the ECO of that commit routes
-incrementally, and an ECO run of that kind had stopped with DRT-1231. The clone was brought
-forward to `00f5f88`, whose ECO routes the block again from its guides, and `make eco` and
-`make signoff` ran from the routed database. Between the two commits only the ECO's script, a
-comment and documents differ. **A single clean `make signoff` of `00f5f88` has not been run.**
+Release 1.2 is **signed off:** one `make signoff FLOW_CORES=11 SIGNOFF_JOBS=11` from a clean
+clone of the release commit `386746a`, with an empty `HOME` and the locked limits beside it,
+ran the whole flow with the ECO's buffer repair on, the project's own checks and `signoff run`
+(run `release_1_2_clean`, 2 h 3 min). `signoff run` in full (both modes, every corner) ended
+`SIGNOFF PASS` (28 checks passed, `lock` among them; not applicable: frozen, antenna, rebuilt,
+levels, faults and record), and `signoff run --release` (the release bars, in a run of its own
+after the recording run) ended `SIGNOFF PASS` too, with 29 checks passed, `record` among them.
+The project's own checks on that layout all pass (15 of 15, the hold buffer count and its bad
+input among them), the clock tree check among them (skew 44.5 ps at SS, 39.1 ps at TT and
+37.9 ps at FF against 80 ps). Every figure, the routing marker counts and the layout picture
+equal those of run `release_1_2`, which had made the release layout before from a clone brought
+forward at the ECO (`runs/hold_recovery.rst`, "Clean release run release_1_2_clean").
 
 What release 1.2 changed, each with its record:
 
@@ -53,11 +51,11 @@ What release 1.2 changed, each with its record:
 - ECO buffer repair on the routed database, on by default (`runs/eco_repair.rst`): the cause of
   DRT-1231 is a kept wire end on a scan flop's 1 um pin bar across a router worker border, also
   on an unchanged database. The ECO therefore routes the block again from its guides after the
-  repair (88 hold buffers and 0 markers after 9 passes in `release_1_2`).
+  repair (88 hold buffers and 0 markers after 9 passes in `release_1_2_clean`).
 
 ## Targets and results
 
-Every figure is from run `release_1_2` unless another run is named. The block is one flat
+Every figure is from run `release_1_2_clean` unless another run is named. The block is one flat
 level, so the timing that sign-off reports is the flat timing of the block. Figures that rest
 on the fakeram macros use their typical-only Liberty views and are estimates.
 
@@ -87,15 +85,15 @@ on the fakeram macros use their typical-only Liberty views and are estimates.
 Runs are recorded in `runs/runs.rst`, with a record for each (`runs/hold_recovery.rst` for
 release 1.2, `runs/closure.rst` for the closure and earlier release runs, `runs/ir_grid.rst`
 for the grid and bump map). `runs/signoff.csv` holds the figures that `signoff run --record`
-wrote in run `release_1_2`.
+wrote in run `release_1_2_clean`.
 
 ## Release 1.2
 
-Release 1.2 is commit `00f5f88`, the commit whose ECO, final stage and sign-off made run
-`release_1_2`; its stages before the ECO ran from a clean clone of `36c31ba`, whose files for
-those stages are the same. Against 1.1 it stitches the scan chains by clock branch with lockup
-latches, sets the flow's hold margins by path class, and turns on the ECO's buffer repair with
-the block routed again after it. It adds the hold buffer count by path class
+Release 1.2 is commit `386746a` (tagged `v1.2` where tags were fetched), the commit of the
+clean run `release_1_2_clean`. Its flow, constraint and sign-off files are those of `00f5f88`,
+with which run `release_1_2` was first made. Against 1.1 it stitches the scan chains by clock
+branch with lockup latches, sets the flow's hold margins by path class, and turns on the ECO's
+buffer repair with the block routed again after it. It adds the hold buffer count by path class
 (`make hold-buffers`), the hold correlation (`make hold-endpoints`), the scan order for the
 pattern generator (`make scan-order`) and the planted ECO check (`make eco-planted`).
 
@@ -109,7 +107,8 @@ pattern generator (`make scan-order`) and the planted ECO check (`make eco-plant
 | Hold at FF, both modes | +1.8 ps | +3.8 ps |
 | Setup, `func` at SS | +26.1 ps | +12.0 ps |
 | Static IR drop, VDD / VSS | 1.99% / 1.35% | 1.95% / 1.35% |
-| Detailed routing | 51 minutes on 8 threads | 39.7 minutes on 11 threads, and 28.6 minutes on 15 in the ECO |
+| Detailed routing | 0 markers after 7 passes, 51 minutes on 8 threads | 0 markers after 10 passes, 17.4 minutes on 11 threads; the ECO's, 0 after 9 passes, 17.3 minutes |
+| `make signoff` from a clean clone | not timed here | 2 h 3 min on 11 threads (`release_1_2_clean`) |
 
 ## Release 1.1
 
@@ -204,24 +203,21 @@ lockup latch, an M8 box, a late macro clock, M9 routing, a hold buffer cut from 
 
 No sign-off item is open, and `signoff/pending` is empty. Weak points:
 
-- The release layout did not come from one clean `make signoff` of its commit: the clean run of
-  `36c31ba` was brought forward to `00f5f88` at the ECO (Status). The stages before the ECO
-  read the same file contents in both commits.
 - The ECO routes the whole block again after its repair, because incremental detailed routing
   on this block stops with DRT-1231 on kept wire ends (`runs/eco_repair.rst`). That costs
-  about as long as the route stage (28.6 minutes on 15 threads), and it moves every wire: setup
+  as long as the route stage (17.3 minutes against 17.4 on 11 threads in `release_1_2_clean`), and it moves every wire: setup
   at SS went from +21.0 ps before the ECO to +12.0 ps after it, and the ECO does not time the
-  database again after routing. The planted ECO check (`make eco-planted`) was started with this ECO
-  on the routed database of release 1.1 and had not finished when release 1.2 was recorded
-  (`runs/eco_repair.rst`); it has not passed with the ECO as released.
+  database again after routing. The planted ECO check (`make eco-planted`) passed with this ECO
+  on the routed database of `release_1_2_clean` (run `eco_planted_full`, `runs/eco_repair.rst`),
+  but its routing took 41.8 minutes on 4 threads.
 - Hold buffers on functional paths stay (1,783 on register and output paths and 694 on macro
-  data pins in `release_1_2`); the fakeram macros ask for 50 ps of hold on every data pin.
+  data pins in `release_1_2_clean`); the fakeram macros ask for 50 ps of hold on every data pin.
 - The branch walk from a clock pin to its clock gate is written three times (the floorplan
   check, the scan order and the hold buffer count), and a fourth time in Tcl in the stitch.
 - Neither the regrouping nor the balancing is in the tree builder: both edit its tree after the
   fact, and their aims (55 ps estimated skew, one split for spread leaves) were set from the
   runs of this block only.
-- IR drop at VDD is 1.95% against 2% in `release_1_2` (1.99% in `closure_regroup_eco`): the
+- IR drop at VDD is 1.95% against 2% in `release_1_2_clean` (1.99% in `closure_regroup_eco`): the
   margin is thin. The bump map in `doc/integration.rst` is offset toward the heap regfiles,
   and the chip must provide it.
 - The drain engine sustains 0.714 beats a cycle for packets of 5 beats (65 to 80 bytes), below
