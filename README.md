@@ -188,11 +188,10 @@ can be a link to another disk.
 | `make eco-planted` | The ECO on a copy of the routed database in which one scan link misses hold; passes only when the repaired copy meets hold with no routing marker and the same check fails on the copy before the repair |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
-`bash .ci/run` from a clean clone with an empty `HOME` took 29 minutes with `CI_THREADS=6`
-beside a sign-off run (15 of 15 steps passed, commit `48f1378`; the commits after it change
-documents only), and 40 minutes with `CI_THREADS=4` beside two layout runs (15 of 15, commit
-`470364b`). On all 15 threads of a quiet machine it took 18 minutes 4 seconds at commit
-`b689906`, with one step fewer; the quiet-machine time of the current steps was not measured.
+`bash .ci/run` from a clean clone of `386746a` with an empty `HOME`, on all 15 threads of a
+quiet machine, took 9 minutes 15 seconds (15 of 15 steps passed; pytest was already installed,
+so its install step was skipped). Beside a sign-off run with `CI_THREADS=6` it took 29 minutes
+(commit `48f1378`).
 
 Each of the project's own checks has a target ending in `-bad` that runs it on a bad input
 (a cut scan chain, an unreset register, extra straps, SLVT swaps, unplaced cells, a bypassed
