@@ -318,7 +318,8 @@ module feed_ingress (
   assign header_block = boundary_next && (header_count + 3'(header_written)) >= 3'(HEADER_LIMIT);
   assign ready_next = core_ready && space_ok && !spacing_block && !header_block;
 
-  always_ff @(posedge clk) begin
+  // Clear tready as soon as the reset is asserted, so that no beat is taken at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin

@@ -23,17 +23,22 @@ module issuer_buffer #(
   assign leave = out_valid & out_ready;
   assign used = {1'b0, out_valid} + {1'b0, spare_valid};
 
-  always_ff @(posedge clk) begin
+  // Clear valid as soon as the reset is asserted, so that nothing leaves at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+    end else if (!out_valid || leave) begin
+      out_valid <= spare_valid | take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+    end else if (!out_valid || leave) begin
       spare_valid <= 1'b0;
     end else begin
-      if (!out_valid || leave) begin
-        out_valid <= spare_valid | take;
-        spare_valid <= 1'b0;
-      end else begin
-        spare_valid <= spare_valid | take;
-      end
+      spare_valid <= spare_valid | take;
     end
   end
 

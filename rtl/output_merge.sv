@@ -179,12 +179,19 @@ module output_merge (
   logic load_head;
   assign load_head = !head_valid || out_tready;
 
-  always_ff @(posedge clk) begin
+  // Clear tvalid as soon as the reset is asserted, so that no beat leaves at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else if (load_head) begin
       head_valid <= skid_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (load_head) begin
       skid_valid <= 1'b0;
     end else if (accept) begin
       skid_valid <= 1'b1;

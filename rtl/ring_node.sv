@@ -142,8 +142,8 @@ module ring_node (
     end
   end
 
-  // Drive the ring output
-  always_ff @(posedge ring_clk) begin
+  // Drive the ring output, cleared as soon as the reset is asserted
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
