@@ -460,6 +460,7 @@ module gap_recovery #(
     .result_stop        (drain_result_stop),
     .recovery_count     (recovery_count),
     .recovery_grant     (recovery_grant),
+    .recovery_fill      (fill_result_direct),
     .drain_queue        (drain_queue),
     .drain_valid        (drain_valid),
     .drain_data         (drain_data),

@@ -54,6 +54,7 @@ module hold_buffer (
 
   input  [3:0]   recovery_count,
   input          recovery_grant,
+  input          recovery_fill,
   output         drain_queue,
   output         drain_valid,
   output [127:0] drain_data,
@@ -155,6 +156,7 @@ module hold_buffer (
   logic         notice_seen;
   logic [7:0]   notice_tail;
   logic [3:0]   grants_ahead;
+  logic [3:0]   own_grants_ahead;
   logic         end_written;
   logic [7:0]   next_cell;
   logic [1:0]   cell_beats;
@@ -597,17 +599,27 @@ module hold_buffer (
     end
   end
 
-  // Count the recovery packets ahead of a drain end or release end
-  logic grant_wait;
-  assign grant_wait = engine == END_GRANT || engine == RELEASE_GRANT;
+  // Count the recovery packets up to and including the engine's own last drained packet. A fill
+  // queued in the same cycle goes ahead of it. Later entries, fills of other channels among them,
+  // can wait behind the feed for long and must not hold the drain end back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_grants_ahead <= 4'd0;
+    end else if (drain_queue) begin
+      own_grants_ahead <= recovery_count - 4'(recovery_grant) + 4'(recovery_fill) + 4'd1;
+    end else if (own_grants_ahead != 4'd0) begin
+      own_grants_ahead <= own_grants_ahead - 4'(recovery_grant);
+    end
+  end
 
+  // Count every recovery packet ahead of a release end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine <= IDLE;
       notice_seen <= 1'b0;
       grants_ahead <= 4'd0;
     end else begin
-      if (grant_wait) begin
+      if (engine == RELEASE_GRANT) begin
         grants_ahead <= grants_ahead - 4'(recovery_grant);
       end else begin
         grants_ahead <= recovery_count - 4'(recovery_grant);
@@ -670,7 +682,7 @@ module hold_buffer (
           engine <= CELL_READ;
         end
         END_GRANT: begin
-          if (grants_ahead == 4'd0) begin
+          if (own_grants_ahead == 4'd0) begin
             engine <= END_OP;
           end
         end

@@ -38,6 +38,7 @@ module hold_buffer_tb;
   logic [15:0]  result_stop = 16'd0;
   logic [3:0]   recovery_count = 4'd0;
   logic         recovery_grant = 1'b0;
+  logic         recovery_fill = 1'b0;
   logic         drain_queue, drain_valid, drain_last;
   logic [127:0] drain_data;
   logic [3:0]   drain_bytes;
@@ -54,7 +55,7 @@ module hold_buffer_tb;
     .operation_valid, .operation_kind, .operation_channel, .operation_pointer,
     .operation_written, .operation_sequence, .operation_ready,
     .result_valid, .result_kind, .result_held, .result_escalated, .result_head, .result_tail,
-    .result_stop, .recovery_count, .recovery_grant,
+    .result_stop, .recovery_count, .recovery_grant, .recovery_fill,
     .drain_queue, .drain_valid, .drain_data, .drain_bytes, .drain_last, .drain_ready
   );
 
@@ -151,14 +152,18 @@ module hold_buffer_tb;
   int drained_packets = 0;
   int expected_packet;
   bit in_packet = 0;
+  int count_change = 0;
   always @(negedge clk) begin
+    // Apply the last cycle's queue and grant, as the merge's registered count does
+    recovery_count = 4'(int'(recovery_count) + count_change);
+    count_change = 0;
     recovery_grant = 0;
-    if (drain_queue) recovery_count++;
+    if (drain_queue) count_change++;
     drain_ready = ($urandom % 3) != 0;
     if (drain_valid && drain_ready) begin
       if (!in_packet) begin
         recovery_grant = 1;
-        recovery_count--;
+        count_change--;
         in_packet = 1;
       end
       if (drain_data !== beat_word(expected_packet, drained_beats)) begin
