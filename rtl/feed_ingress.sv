@@ -27,6 +27,7 @@ module feed_ingress (
   output         beat_last,
   output         merge_valid,
   input          merge_ready,
+  output         direct_waiting,
   output         write_valid,
   input          write_ready,
 
@@ -77,6 +78,7 @@ module feed_ingress (
   logic [2:0]   decision_count;
   logic [HEADER_LIMIT-1:0] decision_is_direct;
   logic [HEADER_LIMIT-1:0] decision_is_hold;
+  logic [2:0]   direct_count;
 
   // Packet leaving the FIFO
   logic         streaming;
@@ -306,6 +308,18 @@ module feed_ingress (
       decision_is_hold[decision_write_pointer] <= result_hold;
     end
   end
+
+  // Count the decided straight-out packets that have not started. The output merge holds the
+  // recovery queue back while one waits, also behind a packet that is dropped or held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_count <= 3'd0;
+    end else begin
+      direct_count <= direct_count + 3'(result_valid && result_direct) - 3'(header_pop && go_direct);
+    end
+  end
+
+  assign direct_waiting = direct_count != 3'd0;
 
   // Hold tready low for FIFO space, header spacing and the header limit. The beat leaving
   // this cycle is not counted, so that tready does not wait on the output merge.

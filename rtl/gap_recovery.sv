@@ -99,6 +99,7 @@ module gap_recovery #(
   logic [3:0]   feed_beat_bytes;
   logic         feed_beat_last;
   logic         feed_merge_valid;
+  logic         feed_direct_waiting;
   logic         feed_merge_ready;
   logic         feed_write_valid;
   logic         feed_write_ready;
@@ -129,6 +130,7 @@ module gap_recovery #(
     .beat_last            (feed_beat_last),
     .merge_valid          (feed_merge_valid),
     .merge_ready          (feed_merge_ready),
+    .direct_waiting       (feed_direct_waiting),
     .write_valid          (feed_write_valid),
     .write_ready          (feed_write_ready),
     .count_packet         (count_feed_packet),
@@ -476,6 +478,7 @@ module gap_recovery #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .feed_valid     (feed_merge_valid),
+    .feed_waiting   (feed_direct_waiting),
     .feed_data      (feed_beat_data),
     .feed_bytes     (feed_beat_bytes),
     .feed_last      (feed_beat_last),

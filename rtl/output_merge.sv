@@ -5,6 +5,7 @@ module output_merge (
   input          rst_n,
 
   input          feed_valid,
+  input          feed_waiting,
   input  [127:0] feed_data,
   input  [3:0]   feed_bytes,
   input          feed_last,
@@ -62,7 +63,8 @@ module output_merge (
   logic         skid_last;
   logic         event_packet;
 
-  // Pick the source at a packet boundary, feed first
+  // Pick the source at a packet boundary, feed first, also while a decided feed packet waits
+  // behind one that does not come here
   logic       queue_valid;
   logic       queue_head_drain;
   logic [1:0] source;
@@ -77,7 +79,7 @@ module output_merge (
   always_comb begin
     source = active_source;
     if (!active) begin
-      if (feed_valid) begin
+      if (feed_valid || feed_waiting) begin
         source = FROM_FEED;
       end else if (queue_head_drain) begin
         source = FROM_DRAIN;
