@@ -202,6 +202,10 @@ module channel_update (
   logic [15:0]      s_span_low [4];
   logic [3:1]       s_gap_small;
   logic [8:0]       s_gap_low [4];
+  logic [2:0]       s_unrequested;
+
+  // Number of each channel's last ranges that no request has covered yet
+  logic [2:0]       unrequested [256];
 
   // W inputs
   logic             w_valid;
@@ -515,6 +519,7 @@ module channel_update (
       s_span_low[i] <= span_low[i];
       s_gap_low[i] <= gap_low[i];
     end
+    s_unrequested <= unrequested[d_channel];
   end
 
   // S: unpack the state word
@@ -659,7 +664,7 @@ module channel_update (
   logic       retry_send;
   logic       send;
   assign request_open = !escalated && open;
-  assign gap_send = kind[K_GAP] && request_open;
+  assign gap_send = kind[K_GAP] && request_open && s_unrequested != 3'd0;
   assign retry_idle = kind[K_RETRY] && !request_open;
   assign retry_restart = kind[K_RETRY] && request_open && rerequested;
   assign retries_next = 4'(old_retries) + 4'd1;
@@ -671,13 +676,13 @@ module channel_update (
   logic [8:0] coalesce_limit;
   logic [3:1] joins;
   logic [1:0] span_last;
-  logic [1:0] last_range;
+  logic [1:0] gap_range;
   assign coalesce_limit = 9'(coalesce_gap) + 9'd1;
   assign joins[1] = old_count > 3'd1 && s_gap_small[1] && s_gap_low[1] <= coalesce_limit;
   assign joins[2] = joins[1] && old_count > 3'd2 && s_gap_small[2] && s_gap_low[2] <= coalesce_limit;
   assign joins[3] = joins[2] && old_count > 3'd3 && s_gap_small[3] && s_gap_low[3] <= coalesce_limit;
   assign span_last = joins[3] ? 2'd3 : (joins[2] ? 2'd2 : (joins[1] ? 2'd1 : 2'd0));
-  assign last_range = 2'(old_count - 3'd1);
+  assign gap_range = 2'(old_count - s_unrequested);
 
   logic [15:0] count_low;
   logic [15:0] request_count;
@@ -688,8 +693,8 @@ module channel_update (
       request_first = old_start[0];
       count_low = s_span_low[span_last];
     end else begin
-      request_first = old_start[last_range];
-      count_low = s_length_low[last_range];
+      request_first = old_start[gap_range];
+      count_low = s_length_low[gap_range];
     end
   end
 
@@ -816,6 +821,46 @@ module channel_update (
     end
   end
 
+  // Count a range opened, or a split of an unrequested range 0, and take off what a request covers
+  logic [2:0] new_unrequested;
+  logic [2:0] retry_rest;
+  logic       unrequested_added;
+  logic       unrequested_write;
+  assign retry_rest = old_count - 3'd1 - 3'(span_last);
+  assign unrequested_added = new_range || (split && s_unrequested == old_count);
+
+  always_comb begin
+    new_unrequested = s_unrequested;
+    if (rearm_go) begin
+      new_unrequested = 3'd0;
+    end else if (unrequested_added) begin
+      new_unrequested = s_unrequested + 3'd1;
+    end else if (gap_send || (close && s_unrequested == old_count)) begin
+      new_unrequested = s_unrequested - 3'd1;
+    end else if (retry_send && s_unrequested > retry_rest) begin
+      new_unrequested = retry_rest;
+    end
+  end
+
+  assign unrequested_write = !ready_q || (s_valid && new_unrequested != s_unrequested);
+
+  // Write the count through its own clock gate, and clear it during initialisation
+  logic unrequested_clock;
+  clock_gate u_unrequested_gate (
+    .clk       (clk),
+    .enable    (unrequested_write),
+    .scan_en   (scan_en),
+    .gated_clk (unrequested_clock)
+  );
+
+  always_ff @(posedge unrequested_clock) begin
+    if (!ready_q) begin
+      unrequested[init_channel] <= 3'd0;
+    end else begin
+      unrequested[s_channel] <= new_unrequested;
+    end
+  end
+
   assign new_retries = (close || rearm_go) ? 3'd0 : (retry_send ? retries_next[2:0] : old_retries);
   assign new_tag = send ? tag_next : old_tag;
   assign new_held = (held || append_go) && !end_done && !kind[K_RELEASE];
@@ -877,7 +922,7 @@ module channel_update (
     w_stop <= expected;
     w_escalate <= escalate;
     w_message <= {expected, 1'b0, old_retries, reason, s_channel};
-    w_gap <= new_range;
+    w_gap <= new_unrequested != 3'd0 && (unrequested_added || gap_send);
     w_queue_drain <= start_pending;
     w_first_cell <= first_cell;
     w_end_cell <= end_cell;
