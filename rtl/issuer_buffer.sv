@@ -1,7 +1,8 @@
 // Two-entry output buffer
 
 module issuer_buffer #(
-  parameter WIDTH = 64
+  parameter WIDTH = 64,
+  parameter PORT = 1
 ) (
   input                    clk,
   input                    rst_n,
@@ -23,12 +24,22 @@ module issuer_buffer #(
   assign leave = out_valid & out_ready;
   assign used = {1'b0, out_valid} + {1'b0, spare_valid};
 
-  // Clear valid as soon as the reset is asserted, so that nothing leaves at the next edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (!out_valid || leave) begin
-      out_valid <= spare_valid | take;
+  // Clear a port's valid as soon as the reset is asserted, so that nothing leaves at the next edge
+  if (PORT) begin : g_port_valid
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else if (!out_valid || leave) begin
+        out_valid <= spare_valid | take;
+      end
+    end
+  end else begin : g_valid
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else if (!out_valid || leave) begin
+        out_valid <= spare_valid | take;
+      end
     end
   end
 

@@ -319,7 +319,8 @@ module request_issuer #(
   assign insert_word = {deadline_now, result_channel};
 
   issuer_buffer #(
-    .WIDTH (28)
+    .WIDTH (28),
+    .PORT  (0)
   ) u_insert_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
