@@ -10,6 +10,20 @@ import odb
 REMOVED_LAYERS = ["M8", "M9", "V7", "V8", "V9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|HB|INV|CKINV)")
 LOCKUP = re.compile(r"^DLLx")
+
+# Flops with an asynchronous clear, which have no scan twin: the two reset synchronizers and the
+# port registers that must fall as soon as the reset is asserted
+UNSCANNED = [
+    re.compile(r"^u_core_reset\.(meta|stable)\b"),
+    re.compile(r"^u_ring_reset\.(meta|stable)\b"),
+    re.compile(r"^u_feed\.ready_q\b"),
+    re.compile(r"^u_fill\.ready_q\b"),
+    re.compile(r"^u_merge\.head_valid\b"),
+    re.compile(r"^u_issuer\.u_rewind_buffer\.(g_port_valid\.)?out_valid\b"),
+    re.compile(r"^u_issuer\.u_snap_buffer\.(g_port_valid\.)?out_valid\b"),
+    re.compile(r"^u_ring\.out_valid_q\b"),
+]
+UNSCANNED_COUNT = 10
 TOLERANCE_UM = 0.5
 MAX_PLACED_UTILIZATION = 70.0
 # outline frozen at RTL freeze, given to the flow as fixed figures
@@ -335,9 +349,12 @@ def check_scan(block, require_chains):
     scan = [inst for inst in flops if inst.getMaster().getName().startswith("SDF")]
     lockups = [inst for inst in flops if LOCKUP.match(inst.getMaster().getName())]
     plain = [inst for inst in flops if inst not in scan and inst not in lockups]
-    report(len(plain) == 4 and all(inst.getMaster().getName().startswith("DFFASRHQN") for inst in plain),
-           f"{len(scan)} scan flops; {len(plain)} flops left out, which must be the four reset synchronizer flops: "
-           + ", ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in plain[:6]))
+    unexpected = [inst for inst in plain if not inst.getMaster().getName().startswith("DFFASRHQN")
+                  or not any(pattern.match(inst.getName()) for pattern in UNSCANNED)]
+    report(len(plain) == UNSCANNED_COUNT and not unexpected,
+           f"{len(scan)} scan flops; {len(plain)} flops left out, which must be the {UNSCANNED_COUNT} flops with an "
+           f"asynchronous clear (reset synchronizers and port registers): "
+           + ", ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in (unexpected or plain)[:UNSCANNED_COUNT]))
     enables = [inst.getName() for inst in scan if backward(inst.findITerm("SE")) != "scan_en"]
     report(not enables, f"{len(enables)} scan flops have SE off scan_en {' '.join(enables[:3])}")
 

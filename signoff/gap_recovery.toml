@@ -76,7 +76,7 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "the flow swaps every flop but the reset synchronizers for a scan flop and stitches the chains after synthesis"
+reason = "the flow swaps every flop but those with an asynchronous clear (the reset synchronizers and the port registers that fall as soon as the reset is asserted) for a scan flop and stitches the chains after synthesis"
 
 # scan lockup latches
 [[allow]]
