@@ -290,7 +290,7 @@ word. The node holds one access at a time.
      - Fetch: the last access named no register, or wrote a read-only one
    * - 5
      - ABORTED
-     - Fetch: the last access was abandoned by a reset of either side
+     - Fetch: the last access was abandoned by a core reset
    * - 6
      - IDLE
      - Fetch: no access since the node's reset
