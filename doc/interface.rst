@@ -213,7 +213,8 @@ Snapshot message
        reason is 1
    * - ``[15:12]``
      - retries
-     - Retries sent for range 0 before the escalation (``RETRY_LIMIT`` for reason 3)
+     - Retries made for range 0 before the escalation (``RETRY_LIMIT`` for reason 3). Up to
+       two of them may still wait in the request output buffer and leave after the message
    * - ``[31:16]``
      - sequence
      - Low 16 bits of the expected sequence number at escalation
@@ -353,12 +354,16 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``TOKEN_INTERVAL``
      - RW
      - 0
-     - Clock cycles per request token, bits [15:0]. 0 turns the rate limit off
+     - Clock cycles per request token, bits [15:0]. 0 turns the rate limit off. While the
+       limit is off, requests take no token and the bucket is kept full, so turning it on
+       allows a burst of ``TOKEN_DEPTH`` requests
    * - 0x006
      - ``TOKEN_DEPTH``
      - RW
      - 16
-     - Bucket depth in tokens, bits [7:0]. The bucket starts full
+     - Bucket depth in tokens, bits [7:0]. The bucket starts full. A bucket that holds more
+       than a newly written depth is cut to it. A depth of 0 holds no token, and no request is
+       sent while the limit is on
    * - 0x007
      - ``COALESCE_GAP``
      - RW
@@ -396,12 +401,14 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``FEED_PACKETS``
      - RO
      - 0
-     - Feed headers accepted, without those dropped for a bad length
+     - Feed headers accepted, without those dropped for a bad length. Beats dropped up to the
+       first ``tlast`` after a core reset are not counted, even when the first of them is a
+       header
    * - 0x021
      - ``FILL_PACKETS``
      - RO
      - 0
-     - Fill headers accepted, without those dropped for a bad length
+     - Fill headers accepted, counted as in ``FEED_PACKETS``
    * - 0x022
      - ``OUT_PACKETS``
      - RO
@@ -427,7 +434,8 @@ Counters count up, wrap at 2\ :sup:`32` and are cleared only by the core reset.
      - ``ESCALATED_DROPS``
      - RO
      - 0
-     - Packets dropped on escalated channels, and the packet whose arrival escalated its channel
+     - Packets dropped on escalated channels, and the packet whose arrival escalated its
+       channel. Held packets freed by a release are not counted
    * - 0x027
      - ``REQUESTS``
      - RO
