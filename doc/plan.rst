@@ -406,7 +406,11 @@ snapshot message and queues the channel for the drain engine, even when it holds
 that a re-arm can never overtake a queued drain start. Only the drain engine releases a list. It finishes the
 packet already on the output, the writer stops storing any packet of the channel and links its
 current cell to that packet's sentinel, and the engine then frees every remaining cell once,
-from its own pointer up to and including the tail. Its release end operation clears ``held``
+from its own pointer up to and including the tail. The release frees about one cell every two
+cycles, fewer while the writer takes the link macro, and ``HOLD_FREE`` rises at that rate. For a
+channel that the engine is not serving, the release starts only when the engine has finished
+its current drain and reaches the channel in the drain-due round robin, because the engine
+serves one channel at a time. Its release end operation clears ``held``
 and ``drain_pending``, and is issued only after the recovery queue has granted every entry that it held when the
 engine reached the tail, so that no packet of the old sequence leaves after a re-arm. A writer that
 abandons a packet put at the head links its current cell to the old head. The channel drops its packets until a re-arm. A re-arm waits until the
@@ -447,8 +451,12 @@ deadline and the channel. The heap keeps one level per pipeline stage: levels 0 
 ``HEAP_FLOP_LEVELS - 1`` in flops, each doing three 20-bit compares and a select in one cycle,
 the next level in the first ``regfile_64x64`` and the last in the second, with sibling pairs in
 one word. A due root pops whatever the issuer is doing, into the retry-due vector, and pops have
-priority over inserts. With at most one timer per channel the heap holds at most
-2\ :sup:`HEAP_FLOP_LEVELS+2` - 1 timers (255 or 127).
+priority over inserts. When many timers fall due together, the heap pops them all first, one
+every two cycles, and the issuer makes at most two retries meanwhile because their restarted
+timers wait for an insert. The retries then leave round robin by channel number, about one every
+four cycles when the update slots, the token bucket and the rewinder allow. A hundred timers
+due at once are therefore served in about 600 cycles. With at most one timer per channel the
+heap holds at most 2\ :sup:`HEAP_FLOP_LEVELS+2` - 1 timers (255 or 127).
 
 Output order
 ------------
