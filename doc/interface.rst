@@ -180,7 +180,9 @@ channel. The rewinder answers with the packets on the fill stream, in any order.
      - Request tag of the channel, incremented for each request
    * - ``[15:12]``
      - kind
-     - 1 for the first request of a new gap, 2 for a retry
+     - 1 for the first request of a new gap, 2 for a retry. Every range that an ahead packet
+       opens gets exactly one request of kind 1, oldest range first, unless a retry has
+       covered it before
    * - ``[31:16]``
      - count
      - Number of packets requested, 1 to 65,535
@@ -516,6 +518,15 @@ Where requests meet
    * - Re-arm of a channel that is not escalated
      - The live edge is replaced only if the channel holds no list and has no range open;
        otherwise the re-arm waits, as above.
+   * - Ranges opened on one channel while its new-gap request waits for a token, ``CONTROL``
+       or the rewind buffer, or before the request has read the state
+     - Each range gets its own kind-1 request, oldest first, and none is asked for twice.
+   * - Drained packets of one channel and fills of another queued after them
+     - The drain ends once its own last packet has been granted. Later entries of the
+       recovery queue do not delay it.
+   * - A decided straight-out feed packet behind a feed packet that is dropped or held
+     - It still takes the output before any waiting fill or drained packet, so a channel's
+       feed packet never leaves after its own later fill.
    * - Two requests due for one channel
      - A channel has at most one timer. A request sent while its timer runs marks the timer,
        and the timer is started again when it expires instead of counting a retry.
@@ -537,11 +548,14 @@ Reset
 
 While ``rst_n`` is low, and for the 256 cycles of initialisation after it rises, the block
 holds ``feed_tready``, ``fill_tready``, ``out_tvalid``, ``rewind_valid`` and ``snap_valid`` low.
+They fall as soon as ``rst_n`` falls, so no transfer happens at any ``clk`` edge at which
+``rst_n`` is low.
 After the initialisation each ingress drops beats up to and including the first ``tlast`` that
 it sees, because the reset may have started in mid-packet, and counts them in
 ``RESET_BEATS``. Every channel then starts unsynchronized and takes the sequence number of its
 first packet as its live edge. The ring keeps running through a core reset and answers
 NOT_READY.
 
-While ``ring_rst_n`` is low the node drives ``ring_out_valid`` low and drops frames. A ring
+While ``ring_rst_n`` is low the node drives ``ring_out_valid`` low, from the moment it falls,
+and drops frames. A ring
 reset alone leaves the core running, and every core port behaves as before.

@@ -111,6 +111,13 @@ Ranges are inclusive, sorted and packed: range ``i`` is open when ``i < range_co
 range lies below the live edge. The initialisation writes the state word of every channel
 as ``unsynchronized`` alone. The interval macros need no initialisation.
 
+Beside the macros, ``channel_update`` keeps in flops, for each channel, the number of its last
+ranges that no request has covered (0 to 4, three bits). It is read in D and written at the end
+of S, which the next operation two cycles later sees without a bypass. An opened range adds one,
+and so does a split of range 0 while range 0 is uncovered. Closing an uncovered range 0 and
+sending a new-gap request take one off. A retry leaves at most the ranges beyond those that it
+asked for, and a re-arm and the initialisation clear it.
+
 Update pipeline
 ---------------
 
@@ -288,8 +295,10 @@ takes the stop point again from the current state and decides:
 On an escalated channel the drain end operation changes nothing and returns ``escalated``,
 and the engine releases the list from P. The engine asks for its drain end operation only after
 its last packet has been granted the output, which is when ``output_merge`` starts it, whether
-or not ``out_tready`` is high. A feed packet of the channel can then never pass a
-drained one.
+or not ``out_tready`` is high. When it queues a packet it counts the recovery-queue entries up to
+and including that packet, a fill queued in the same cycle going ahead, and counts them down
+with each grant, so entries queued after its last packet never delay the drain end. A feed
+packet of the channel can then never pass a drained one.
 
 Drain rate
 ~~~~~~~~~~
@@ -427,8 +436,10 @@ The request issuer serves the new-gap vector and the retry-due vector round robi
 ``rewind_ready``, the token bucket and ``CONTROL`` allow, and issues a request operation for the
 channel:
 
-- New gap: asks for the last range. The timer is started when none is armed, else
-  ``rerequested`` is set.
+- New gap: asks for the oldest range that no request has covered yet, and sends nothing when
+  there is none. The timer is started when none is armed, else ``rerequested`` is set. When
+  uncovered ranges remain, the operation marks the channel in the new-gap vector again, so every
+  range that an ahead packet opens gets one request of its own.
 - Retry: when ``rerequested`` is set, it is cleared and the timer is started again without a
   request. Otherwise ``retry_count`` counts up, and when it passes ``RETRY_LIMIT`` the channel
   escalates (reason 3) and its timer is disarmed; else range 0 is asked for, together with every following range that
@@ -464,16 +475,23 @@ Output order
 ``output_merge`` grants whole packets from two queues, each in decision order. The feed queue
 holds feed packets at the live edge of a channel with no held list. The recovery queue holds
 fills sent out at range 0's start and drained packets. A waiting feed-queue
-packet always wins, and a packet that has started is finished. Order within a channel holds
-because a feed-queue packet's channel has no list, no range and no drain pending, so nothing of
-that channel is waiting in the recovery queue, and the drain engine ends a drain only after its
-last packet was granted.
+packet always wins, and a packet that has started is finished. ``feed_ingress`` counts the
+decided straight-out packets that have not started, and while one waits the merge starts no
+recovery packet, even while the head of the feed FIFO is a packet being dropped or written to
+the hold buffer. Order within a channel holds because a feed-queue packet's channel has no
+list, no range and no drain pending when it is decided, so nothing of that channel is waiting in
+the recovery queue, a recovery packet of the channel queued after that decision waits for it,
+and the drain engine ends a drain only after its last packet was granted.
 
 Resets and initialisation
 -------------------------
 
 ``rst_n`` and ``ring_rst_n`` are synchronized by their own ``reset_sync`` and used as
-synchronous resets. Datapath registers have no reset. During the 256 cycles after ``rst_n``
+synchronous resets, except by the six registers behind ``feed_tready``, ``fill_tready``,
+``out_tvalid``, ``rewind_valid``, ``snap_valid`` and ``ring_out_valid``. Those take the
+synchronizer's output as an asynchronous clear, so the outputs fall as soon as the reset is
+asserted and no port takes or offers a transfer at the next edge. Datapath registers have no
+reset. During the 256 cycles after ``rst_n``
 rises the state macro is written for every channel and the heap macros are cleared, and no core
 port accepts or offers a transfer. A core-ready flag is set at the end, synchronized into
 ``ring_clk`` and read by the ring node. The ring crossing is a four-phase handshake: the core
@@ -485,7 +503,9 @@ the command without acknowledging and only then takes a new request.
 Scan and clock gating
 ---------------------
 
-Every flop but the four reset-synchronizer flops is a scan flop. Eight chains run on ``clk``
+Every flop is a scan flop except the ten with an asynchronous clear: the four reset-synchronizer
+flops and the six port registers of "Resets and initialisation", for which the kit has no scan
+flop. Eight chains run on ``clk``
 (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on ``ring_clk``, stitched after global
 placement. The ``clk`` flops are ordered by the clock gate that clocks them and then by location,
 so that most shift paths stay within one branch of the clock tree. A lockup latch, open while the
