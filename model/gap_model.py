@@ -216,6 +216,7 @@ class Channel:
     timer_armed: bool = False
     rerequested: bool = False
     unsynchronized: bool = True
+    uncovered: int = 0
     epoch: int = 0
     epoch_start: int | None = None
 
@@ -529,6 +530,7 @@ class GapModel:
                 return "drop"
             channel.ranges.append([channel.live_edge, (sequence - 1) % SEQUENCE_MODULUS])
             channel.live_edge = (sequence + 1) % SEQUENCE_MODULUS
+            channel.uncovered += 1
             self.new_gap.add(packet.channel)
             return "held"
 
@@ -569,12 +571,16 @@ class GapModel:
         start, end = channel.ranges[0]
         sequence = packet.sequence
 
-        # split, trim or close range 0
+        # split, trim or close range 0, which stays uncovered in each piece if it was
         pieces = []
         if sequence != start:
             pieces.append([start, (sequence - 1) % SEQUENCE_MODULUS])
         if sequence != end:
             pieces.append([(sequence + 1) % SEQUENCE_MODULUS, end])
+        if channel.uncovered == len(channel.ranges):
+            channel.uncovered += len(pieces) - 1
+            if len(pieces) == 2:
+                self.new_gap.add(packet.channel)
         channel.ranges[0:1] = pieces
         if pieces:
             return
@@ -921,9 +927,14 @@ class GapModel:
 
     def _new_gap_request(self, number):
         channel = self.channels[number]
-        if channel.escalated or not channel.ranges:
+        if channel.escalated or not channel.ranges or not channel.uncovered:
             return
-        start, end = channel.ranges[-1]
+
+        # ask for the oldest range that no request has covered
+        start, end = channel.ranges[-channel.uncovered]
+        channel.uncovered -= 1
+        if channel.uncovered:
+            self.new_gap.add(number)
         self._send_request(number, NEW_GAP, start, end)
         if channel.timer_armed:
             channel.rerequested = True
@@ -948,10 +959,13 @@ class GapModel:
 
         # coalesce the following ranges
         first, end = channel.ranges[0]
+        covered = 1
         for start, following_end in channel.ranges[1:]:
             if distance(start, end) - 1 > self.registers["COALESCE_GAP"]:
                 break
             end = following_end
+            covered += 1
+        channel.uncovered = min(channel.uncovered, len(channel.ranges) - covered)
         self._send_request(number, RETRY, first, end)
         self.counters["RETRIES"] += 1
         self._start_timer(number)
@@ -1065,6 +1079,7 @@ class GapModel:
         channel.rerequested = channel.timer_armed
         channel.live_edge = edge % SEQUENCE_MODULUS
         channel.ranges = []
+        channel.uncovered = 0
         channel.retry_count = 0
         channel.escalated = False
         channel.unsynchronized = False
@@ -1098,6 +1113,8 @@ class GapModel:
                 raise ModelError(f"channel {number} drain pending without a list")
             if len(channel.ranges) > RANGES:
                 raise ModelError(f"channel {number} has more than four ranges")
+            if channel.uncovered > len(channel.ranges):
+                raise ModelError(f"channel {number} counts more uncovered ranges than it has")
             if channel.escalated:
                 continue
             if channel.ranges and not channel.held:

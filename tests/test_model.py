@@ -732,6 +732,34 @@ def test_control_tokens_and_rewinder_backpressure():
     assert [request.channel for request in model.requests] == [0, 1, 2, 3, 4, 5]
 
 
+@pytest.mark.parametrize("hold_off", ["control", "tokens"])
+def test_each_opened_range_gets_one_new_gap_request(hold_off):
+    model = GapModel()
+    if hold_off == "control":
+        drive(model, Write("CONTROL", 0))
+    else:
+        drive(model, Write("TOKEN_INTERVAL", 1500), Write("TOKEN_DEPTH", 1), Feed(1, 0), Feed(1, 2))
+    drive(model, Feed(0, 10), Feed(0, 12), Feed(0, 14), Feed(0, 16))
+    assert model.channels[0].uncovered == 3
+    if hold_off == "control":
+        drive(model, Write("CONTROL", 1))
+    else:
+        drive(model, Advance(1500), Advance(1500), Advance(1500))
+    asked = [(request.kind, request.first, request.count) for request in model.requests if request.channel == 0]
+    assert asked == [(1, 11, 1), (1, 13, 1), (1, 15, 1)]
+    assert model.channels[0].uncovered == 0 and model.channels[0].rerequested
+
+
+def test_split_of_uncovered_range_is_asked_in_both_pieces():
+    model = GapModel()
+    drive(model, Write("CONTROL", 0), Feed(0, 10), Feed(0, 14), Feed(0, 12))
+    assert model.channels[0].ranges == [[11, 11], [13, 13]] and model.channels[0].uncovered == 2
+    drive(model, Feed(0, 11))
+    assert model.channels[0].uncovered == 1
+    drive(model, Write("CONTROL", 1))
+    assert [(request.first, request.count) for request in model.requests] == [(13, 1)]
+
+
 # Escalation, re-arm and reset
 
 
