@@ -84,8 +84,8 @@ live edge otherwise.
      - ``tag``
      - Tag of the last request
    * - ``[57:55]``
-     - ``range_count``
-     - Open ranges, 0 to 4
+     - ``state_code[2:0]``
+     - With bit [63], the range count, the uncovered ranges and ``unsynchronized`` (table below)
    * - ``[58]``
      - ``held``
      - The channel owns a held list (at least its sentinel)
@@ -102,8 +102,8 @@ live edge otherwise.
      - ``rerequested``
      - A request was sent after the timer started
    * - ``[63]``
-     - ``unsynchronized``
-     - No feed packet seen since the core reset
+     - ``state_code[3]``
+     - See bits [57:55]
 
 Interval macro 0 holds ranges 0 and 1 and interval macro 1 holds ranges 2 and 3, each range as
 start in the low and end in the high 32 bits of its half (range 0 in bits [63:0] of macro 0).
@@ -111,12 +111,44 @@ Ranges are inclusive, sorted and packed: range ``i`` is open when ``i < range_co
 range lies below the live edge. The initialisation writes the state word of every channel
 as ``unsynchronized`` alone. The interval macros need no initialisation.
 
-Beside the macros, ``channel_update`` keeps in flops, for each channel, the number of its last
-ranges that no request has covered (0 to 4, three bits). It is read in D and written at the end
-of S, which the next operation two cycles later sees without a bypass. An opened range adds one,
-and so does a split of range 0 while range 0 is uncovered. Closing an uncovered range 0 and
-sending a new-gap request take one off. A retry leaves at most the ranges beyond those that it
-asked for, and a re-arm and the initialisation clear it.
+The four bits of ``state_code`` ([63] and [57:55]) hold three fields: ``range_count``,
+``uncovered`` (the number of the last ranges that no request has covered yet) and
+``unsynchronized`` (no feed packet seen since the core reset). An unsynchronized channel has no
+range, and ``uncovered`` never exceeds ``range_count``, so the 16 codes hold every case. A code
+with nothing uncovered reads as the range count, as in a plain count field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``state_code``
+     - ``range_count``
+     - ``uncovered``
+     - Note
+   * - 0000 to 0100
+     - 0 to 4
+     - 0
+     -
+   * - 0101, 0110, 0111
+     - 1, 2, 2
+     - 1, 1, 2
+     -
+   * - 1000
+     - 0
+     - 0
+     - ``unsynchronized``
+   * - 1001, 1010, 1011
+     - 3, 3, 3
+     - 1, 2, 3
+     -
+   * - 1100, 1101, 1110, 1111
+     - 4, 4, 4, 4
+     - 1, 2, 3, 4
+     -
+
+An opened range adds one to ``uncovered``, and so does a split of range 0 while range 0 is
+uncovered. Closing an uncovered range 0 and sending a new-gap request take one off. A retry
+leaves at most the ranges beyond those that it asked for, and a re-arm clears it.
 
 Update pipeline
 ---------------

@@ -20,6 +20,14 @@ BLOCK_ID = 0x47415001
 # only the low 16 bits of a held sequence number.
 SPAN_LIMIT = 1 << 15
 
+# State code in bits [63] and [57:55] for (range count, uncovered ranges); 0b1000 is unsynchronized
+STATE_CODES = {(count, 0): count for count in range(RANGES + 1)}
+STATE_CODES.update({
+    (1, 1): 0b0101, (2, 1): 0b0110, (2, 2): 0b0111,
+    (3, 1): 0b1001, (3, 2): 0b1010, (3, 3): 0b1011,
+    (4, 1): 0b1100, (4, 2): 0b1101, (4, 3): 0b1110, (4, 4): 0b1111,
+})
+
 # name: (address, mask, reset value)
 SETTINGS = {
     "CONTROL": (0x001, 0x1, 0x1),
@@ -224,19 +232,20 @@ class Channel:
         return self.ranges[0][0] if self.ranges else self.live_edge
 
     def word(self):
+        code = STATE_CODES[(len(self.ranges), self.uncovered)] if not self.unsynchronized else 0b1000
         return (
             self.live_edge
             | self.head << 32
             | self.tail << 40
             | self.retry_count << 48
             | self.tag << 51
-            | len(self.ranges) << 55
+            | (code & 0b111) << 55
             | int(self.held) << 58
             | int(self.drain_pending) << 59
             | int(self.escalated) << 60
             | int(self.timer_armed) << 61
             | int(self.rerequested) << 62
-            | int(self.unsynchronized) << 63
+            | (code >> 3) << 63
         )
 
 

@@ -164,6 +164,46 @@ module channel_update (
     return borrow ? (a_high != b_next) : (a_high != b_high);
   endfunction
 
+  // Split the state code in bits [63] and [57:55] into the unsynchronized flag, the range count
+  // and the number of last ranges that no request has covered
+  function automatic logic [6:0] code_fields(input logic [3:0] code);
+    case (code)
+      4'b0101: return {1'b0, 3'd1, 3'd1};
+      4'b0110: return {1'b0, 3'd2, 3'd1};
+      4'b0111: return {1'b0, 3'd2, 3'd2};
+      4'b1000: return {1'b1, 3'd0, 3'd0};
+      4'b1001: return {1'b0, 3'd3, 3'd1};
+      4'b1010: return {1'b0, 3'd3, 3'd2};
+      4'b1011: return {1'b0, 3'd3, 3'd3};
+      4'b1100: return {1'b0, 3'd4, 3'd1};
+      4'b1101: return {1'b0, 3'd4, 3'd2};
+      4'b1110: return {1'b0, 3'd4, 3'd3};
+      4'b1111: return {1'b0, 3'd4, 3'd4};
+      default: return {1'b0, code[2:0], 3'd0};
+    endcase
+  endfunction
+
+  // Form the state code from the three fields
+  function automatic logic [3:0] field_code(input logic unsynchronized, input logic [2:0] count,
+                                            input logic [2:0] uncovered);
+    if (unsynchronized) begin
+      return 4'b1000;
+    end
+    case ({count, uncovered})
+      {3'd1, 3'd1}: return 4'b0101;
+      {3'd2, 3'd1}: return 4'b0110;
+      {3'd2, 3'd2}: return 4'b0111;
+      {3'd3, 3'd1}: return 4'b1001;
+      {3'd3, 3'd2}: return 4'b1010;
+      {3'd3, 3'd3}: return 4'b1011;
+      {3'd4, 3'd1}: return 4'b1100;
+      {3'd4, 3'd2}: return 4'b1101;
+      {3'd4, 3'd3}: return 4'b1110;
+      {3'd4, 3'd4}: return 4'b1111;
+      default: return {1'b0, count};
+    endcase
+  endfunction
+
   // Initialisation and slot phase
   logic       phase;
   logic       ready_q;
@@ -202,10 +242,9 @@ module channel_update (
   logic [15:0]      s_span_low [4];
   logic [3:1]       s_gap_small;
   logic [8:0]       s_gap_low [4];
-  logic [2:0]       s_unrequested;
-
-  // Number of each channel's last ranges that no request has covered yet
-  logic [2:0]       unrequested [256];
+  logic [2:0]       s_count;
+  logic [2:0]       s_uncovered;
+  logic             s_unsynchronized;
 
   // W inputs
   logic             w_valid;
@@ -418,11 +457,13 @@ module channel_update (
 
   logic [31:0] live;
   logic [2:0]  count;
+  logic [2:0]  uncovered;
+  logic        unsynchronized_read;
   logic [31:0] start [4];
   logic [31:0] finish [4];
   logic [31:0] sequence_number;
   assign live = word[31:0];
-  assign count = word[57:55];
+  assign {unsynchronized_read, count, uncovered} = code_fields({word[63], word[57:55]});
   assign sequence_number = d_operand;
 
   always_comb begin
@@ -503,7 +544,7 @@ module channel_update (
     s_need_two <= 6'(d_reserve) + 6'd2;
     s_state <= word;
     s_ranges <= ranges;
-    s_direct <= d_kind[K_FEED] && !word[60] && (word[63] || (eq_live && !word[58]));
+    s_direct <= d_kind[K_FEED] && !word[60] && (unsynchronized_read || (eq_live && !word[58]));
     s_eq_start <= sequence_number == start[0];
     s_eq_end <= sequence_number == finish[0];
     s_in_zero <= covered[0];
@@ -519,7 +560,9 @@ module channel_update (
       s_span_low[i] <= span_low[i];
       s_gap_low[i] <= gap_low[i];
     end
-    s_unrequested <= unrequested[d_channel];
+    s_count <= count;
+    s_uncovered <= uncovered;
+    s_unsynchronized <= unsynchronized_read;
   end
 
   // S: unpack the state word
@@ -540,13 +583,13 @@ module channel_update (
   assign old_tail = s_state[47:40];
   assign old_retries = s_state[50:48];
   assign old_tag = s_state[54:51];
-  assign old_count = s_state[57:55];
+  assign old_count = s_count;
   assign held = s_state[58];
   assign pending = s_state[59];
   assign escalated = s_state[60];
   assign armed = s_state[61];
   assign rerequested = s_state[62];
-  assign unsynchronized = s_state[63];
+  assign unsynchronized = s_unsynchronized;
 
   logic [31:0] old_start [4];
   logic [31:0] old_end [4];
@@ -664,7 +707,7 @@ module channel_update (
   logic       retry_send;
   logic       send;
   assign request_open = !escalated && open;
-  assign gap_send = kind[K_GAP] && request_open && s_unrequested != 3'd0;
+  assign gap_send = kind[K_GAP] && request_open && s_uncovered != 3'd0;
   assign retry_idle = kind[K_RETRY] && !request_open;
   assign retry_restart = kind[K_RETRY] && request_open && rerequested;
   assign retries_next = 4'(old_retries) + 4'd1;
@@ -682,7 +725,7 @@ module channel_update (
   assign joins[2] = joins[1] && old_count > 3'd2 && s_gap_small[2] && s_gap_low[2] <= coalesce_limit;
   assign joins[3] = joins[2] && old_count > 3'd3 && s_gap_small[3] && s_gap_low[3] <= coalesce_limit;
   assign span_last = joins[3] ? 2'd3 : (joins[2] ? 2'd2 : (joins[1] ? 2'd1 : 2'd0));
-  assign gap_range = 2'(old_count - s_unrequested);
+  assign gap_range = 2'(old_count - s_uncovered);
 
   logic [15:0] count_low;
   logic [15:0] request_count;
@@ -821,43 +864,24 @@ module channel_update (
     end
   end
 
-  // Count a range opened, or a split of an unrequested range 0, and take off what a request covers
-  logic [2:0] new_unrequested;
+  // Count a range opened, or a split of an uncovered range 0, and take off what a request covers
+  logic [2:0] new_uncovered;
   logic [2:0] retry_rest;
-  logic       unrequested_added;
-  logic       unrequested_write;
+  logic       uncovered_added;
+  logic [3:0] new_code;
   assign retry_rest = old_count - 3'd1 - 3'(span_last);
-  assign unrequested_added = new_range || (split && s_unrequested == old_count);
+  assign uncovered_added = new_range || (split && s_uncovered == old_count);
 
   always_comb begin
-    new_unrequested = s_unrequested;
+    new_uncovered = s_uncovered;
     if (rearm_go) begin
-      new_unrequested = 3'd0;
-    end else if (unrequested_added) begin
-      new_unrequested = s_unrequested + 3'd1;
-    end else if (gap_send || (close && s_unrequested == old_count)) begin
-      new_unrequested = s_unrequested - 3'd1;
-    end else if (retry_send && s_unrequested > retry_rest) begin
-      new_unrequested = retry_rest;
-    end
-  end
-
-  assign unrequested_write = !ready_q || (s_valid && new_unrequested != s_unrequested);
-
-  // Write the count through its own clock gate, and clear it during initialisation
-  logic unrequested_clock;
-  clock_gate u_unrequested_gate (
-    .clk       (clk),
-    .enable    (unrequested_write),
-    .scan_en   (scan_en),
-    .gated_clk (unrequested_clock)
-  );
-
-  always_ff @(posedge unrequested_clock) begin
-    if (!ready_q) begin
-      unrequested[init_channel] <= 3'd0;
-    end else begin
-      unrequested[s_channel] <= new_unrequested;
+      new_uncovered = 3'd0;
+    end else if (uncovered_added) begin
+      new_uncovered = s_uncovered + 3'd1;
+    end else if (gap_send || (close && s_uncovered == old_count)) begin
+      new_uncovered = s_uncovered - 3'd1;
+    end else if (retry_send && s_uncovered > retry_rest) begin
+      new_uncovered = retry_rest;
     end
   end
 
@@ -867,6 +891,7 @@ module channel_update (
   assign new_pending = (pending || start_pending) && !end_done && !end_stop && !kind[K_RELEASE];
   assign new_escalated = (escalated || escalate) && !rearm_go;
   assign new_unsynchronized = unsynchronized && !direct && !rearm_go;
+  assign new_code = field_code(new_unsynchronized, new_count, new_uncovered);
 
   always_comb begin
     new_armed = armed;
@@ -903,8 +928,8 @@ module channel_update (
   always_ff @(posedge s_gate_clock) begin
     w_kind <= s_kind;
     w_channel <= s_channel;
-    w_state <= {new_unsynchronized, new_rerequested, new_armed, new_escalated, new_pending, new_held,
-                new_count, new_tag, new_retries, new_tail, new_head, new_valid};
+    w_state <= {new_code[3], new_rerequested, new_armed, new_escalated, new_pending, new_held,
+                new_code[2:0], new_tag, new_retries, new_tail, new_head, new_valid};
     for (int i = 0; i < 4; i++) begin
       w_ranges[64*i +: 32] <= new_start[i];
       w_ranges[64*i+32 +: 32] <= new_end[i];
@@ -922,7 +947,7 @@ module channel_update (
     w_stop <= expected;
     w_escalate <= escalate;
     w_message <= {expected, 1'b0, old_retries, reason, s_channel};
-    w_gap <= new_unrequested != 3'd0 && (unrequested_added || gap_send);
+    w_gap <= new_uncovered != 3'd0 && (uncovered_added || gap_send);
     w_queue_drain <= start_pending;
     w_first_cell <= first_cell;
     w_end_cell <= end_cell;

@@ -741,6 +741,8 @@ def test_each_opened_range_gets_one_new_gap_request(hold_off):
         drive(model, Write("TOKEN_INTERVAL", 1500), Write("TOKEN_DEPTH", 1), Feed(1, 0), Feed(1, 2))
     drive(model, Feed(0, 10), Feed(0, 12), Feed(0, 14), Feed(0, 16))
     assert model.channels[0].uncovered == 3
+    word = model.channels[0].word()
+    assert (word >> 63, (word >> 55) & 0b111) == (1, 0b011)
     if hold_off == "control":
         drive(model, Write("CONTROL", 1))
     else:

@@ -222,6 +222,11 @@ module channel_update_tb;
 
   logic [63:0] state;
 
+  // Take the state code of bits [63] and [57:55]
+  function automatic logic [3:0] code(input logic [63:0] word);
+    return {word[63], word[57:55]};
+  endfunction
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1;
@@ -247,7 +252,7 @@ module channel_update_tb;
     check(seen_hold && seen_gap && seen_take == 2, "ahead packet is held and opens a range");
     check(seen_first == 8'd10 && seen_end == 8'd11, "first list takes head and sentinel");
     read_state(5, state);
-    check(state[31:0] == 105 && state[57:55] == 1 && state[58], "live edge, one range, held");
+    check(state[31:0] == 105 && code(state) == 4'b0101 && state[58], "live edge, one range not yet asked for, held");
     request(5, 0);
     check(seen_send && seen_timer, "new gap sends a request and starts the timer");
     check(seen_word == {32'd102, 16'd2, 4'd1, 4'd1, 8'd5}, "new gap request word");
@@ -274,9 +279,13 @@ module channel_update_tb;
     fill(7, 4);
     check(seen_hold && seen_take == 1, "fill inside range 0 goes to the head");
     read_state(7, state);
-    check(state[57:55] == 2 && !state[59], "split makes two ranges");
+    check(code(state) == 4'b0111 && !state[59], "split of a range not yet asked for makes two such ranges");
     request(7, 1);
     check(seen_send && seen_word == {32'd2, 16'd4, 4'd2, 4'd1, 8'd7}, "retry coalesces [2,3] and [5,5]");
+    read_state(7, state);
+    check(code(state) == 4'b0010, "the retry covers both ranges");
+    request(7, 0);
+    check(!seen_send && !seen_gap, "a new gap with every range covered sends nothing");
     fill(7, 2);
     check(seen_direct && !seen_due, "fill at range 0's start goes out");
     fill(7, 3);
