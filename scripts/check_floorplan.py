@@ -16,12 +16,12 @@ LOCKUP = re.compile(r"^DLLx")
 UNSCANNED = [
     re.compile(r"^u_core_reset\.(meta|stable)\b"),
     re.compile(r"^u_ring_reset\.(meta|stable)\b"),
-    re.compile(r"^u_feed\.ready_q\b"),
-    re.compile(r"^u_fill\.ready_q\b"),
-    re.compile(r"^u_merge\.head_valid\b"),
-    re.compile(r"^u_issuer\.u_rewind_buffer\.(g_port_valid\.)?out_valid\b"),
-    re.compile(r"^u_issuer\.u_snap_buffer\.(g_port_valid\.)?out_valid\b"),
-    re.compile(r"^u_ring\.out_valid_q\b"),
+    re.compile(r"^u_feed\.(ready_q|feed_tready)\b"),
+    re.compile(r"^u_fill\.(ready_q|fill_tready)\b"),
+    re.compile(r"^u_merge\.(head_valid|out_tvalid)\b"),
+    re.compile(r"^u_issuer\.u_rewind_buffer\.out_valid\b"),
+    re.compile(r"^u_issuer\.u_snap_buffer\.out_valid\b"),
+    re.compile(r"^u_ring\.(out_valid_q|ring_out_valid)\b"),
 ]
 UNSCANNED_COUNT = 10
 TOLERANCE_UM = 0.5
