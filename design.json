@@ -61,6 +61,7 @@
       "tb/gap_tests.sv",
       "tb/recovery_tests.sv",
       "tb/control_tests.sv",
+      "tb/rule_tests.sv",
       "tb/gap_recovery_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,8 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=new_gaps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,9 +12,9 @@ BENCH_RTL ?= $(wildcard $(BENCH_ROOT)/rtl/*_pkg.sv) \
 BENCH_MODELS := $(wildcard $(BENCH_ROOT)/sim/macros/*.v) $(wildcard $(BENCH_ROOT)/sim/cells/*.v)
 BENCH_SOURCES := $(addprefix $(BENCH_ROOT)/tb/,gap_recovery_tb_pkg.sv stream_source.sv stream_sink.sv \
                    rewinder_model.sv snapshot_sink.sv ring_master.sv traffic_tests.sv gap_tests.sv \
-                   recovery_tests.sv control_tests.sv gap_recovery_tb.sv)
+                   recovery_tests.sv control_tests.sv rule_tests.sv gap_recovery_tb.sv)
 
-BENCH_RUNS := workload latency gaps races retries hold heap stall ring core_reset ring_reset backpressure
+BENCH_RUNS := workload latency gaps races retries hold heap stall ring core_reset ring_reset backpressure new_gaps
 
 .PHONY: sim bench-build
 

@@ -145,6 +145,7 @@ module gap_recovery_tb;
   gap_tests gap ();
   recovery_tests recovery ();
   control_tests control ();
+  rule_tests rules ();
 
   // Generate both clocks; the ring clock starts at an odd offset
   initial begin
@@ -629,7 +630,7 @@ module gap_recovery_tb;
 
     // Each run is a process of its own in the module that holds it
     if (test_name inside {"workload", "latency", "backpressure", "gaps", "races", "retries", "hold", "heap", "stall",
-                          "ring", "core_reset", "ring_reset"}) begin
+                          "ring", "core_reset", "ring_reset", "new_gaps"}) begin
       test_started = 1;
       wait (test_finished);
     end else begin
