@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=new_gaps"
+      "+test=new_gaps",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/plan.rst",

@@ -197,11 +197,163 @@ module rule_tests;
     gap_recovery_tb.check_counters(.duplicates(0), .range_drops(0), .escalations(0));
   endtask
 
+  // Port levels at every clk edge while rst_n is low
+  bit    watch_core = 0;
+  int    core_edges = 0;
+  string core_case = "";
+
+  always @(posedge gap_recovery_tb.clk) begin
+    if (!watch_core || gap_recovery_tb.rst_n) begin
+      core_edges = 0;
+    end else begin
+      core_edges++;
+      if (gap_recovery_tb.feed_tready || gap_recovery_tb.fill_tready || gap_recovery_tb.out_tvalid
+          || gap_recovery_tb.rewind_valid || gap_recovery_tb.snap_valid)
+        fail($sformatf("reset edge, %s: clk edge %0d with rst_n low has feed_tready %0d, fill_tready %0d, out_tvalid %0d, rewind_valid %0d, snap_valid %0d; all must be low while rst_n is low",
+                       core_case, core_edges, gap_recovery_tb.feed_tready, gap_recovery_tb.fill_tready,
+                       gap_recovery_tb.out_tvalid, gap_recovery_tb.rewind_valid, gap_recovery_tb.snap_valid));
+      if (gap_recovery_tb.feed_tvalid && gap_recovery_tb.feed_tready)
+        fail($sformatf("reset edge, %s: a feed beat was transferred at clk edge %0d with rst_n low", core_case,
+                       core_edges));
+      if (gap_recovery_tb.out_tvalid && gap_recovery_tb.out_tready)
+        fail($sformatf("reset edge, %s: an output beat was transferred at clk edge %0d with rst_n low", core_case,
+                       core_edges));
+    end
+  end
+
+  // Ring output at every ring_clk edge while ring_rst_n is low
+  bit    watch_ring = 0;
+  int    ring_edges = 0;
+  string ring_case = "";
+
+  always @(posedge gap_recovery_tb.ring_clk) begin
+    if (!watch_ring || gap_recovery_tb.ring_rst_n) begin
+      ring_edges = 0;
+    end else begin
+      ring_edges++;
+      if (gap_recovery_tb.ring_out_valid)
+        fail($sformatf("reset edge, %s: ring_clk edge %0d with ring_rst_n low has ring_out_valid 1 (word %08h); it must be low while ring_rst_n is low",
+                       ring_case, ring_edges, gap_recovery_tb.ring_out_data));
+    end
+  end
+
+  // Core reset falling at a given time after a clk edge, with every core port busy
+  task automatic core_reset_at(int phase_ps, int round);
+    bit [7:0] streamed;
+    bit [7:0] waiting;
+    bit [7:0] escalating;
+    int waited;
+    bit busy;
+
+    streamed = 8'(10 + round);
+    waiting = 8'(30 + round);
+    escalating = 8'(50 + round);
+    core_case = $sformatf("rst_n falling %0d ps after a clk edge", phase_ps);
+    note($sformatf("reset edge: %s", core_case));
+
+    // Keep a request and a snapshot message waiting
+    gap_recovery_tb.rewinder.hold_low = 1;
+    gap_recovery_tb.snapshot.hold_low = 1;
+    gap_recovery_tb.send(waiting, 0);
+    gap_recovery_tb.lose(waiting, 1);
+    gap_recovery_tb.send(waiting, 2);
+    expect_escalation(escalating, REASON_FAR_AHEAD, 0, 16'd1);
+    gap_recovery_tb.send(escalating, 0);
+    gap_recovery_tb.send(escalating, 40_000);
+
+    // Stream 8-beat packets at one beat a cycle
+    for (int i = 0; i < 40; i++)
+      gap_recovery_tb.send(streamed, 32'(i), 8);
+
+    // Wait for an edge with all five ports high and a feed beat taken
+    waited = 0;
+    busy = 0;
+    while (!busy && waited < 2000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+      busy = gap_recovery_tb.feed_tvalid && gap_recovery_tb.feed_tready && gap_recovery_tb.fill_tready
+             && gap_recovery_tb.out_tvalid && gap_recovery_tb.out_tready && gap_recovery_tb.rewind_valid
+             && gap_recovery_tb.snap_valid && out_count[streamed] >= 4;
+    end
+    if (!busy)
+      fail($sformatf("reset edge, %s: the core ports never were all busy", core_case));
+
+    // Drop rst_n inside the cycle
+    #(real'(phase_ps) / 1000.0);
+    gap_recovery_tb.rst_n = 0;
+    cycles(12);
+    core_reset();
+    gap_recovery_tb.rewinder.flush();
+    gap_recovery_tb.feed.flush();
+    gap_recovery_tb.rewinder.hold_low = 0;
+    gap_recovery_tb.snapshot.hold_low = 0;
+    @(negedge gap_recovery_tb.clk);
+    gap_recovery_tb.rst_n = 1;
+
+    // Check that nothing was lost uncounted
+    gap_recovery_tb.wait_core_ready();
+    gap_recovery_tb.prime_ingresses();
+    gap_recovery_tb.expect_register(REG_RESET_BEATS, count_reset_beats, "RESET_BEATS after the reset");
+    gap_recovery_tb.send_run(streamed, 100, 2);
+    gap_recovery_tb.settle(3000, core_case);
+    gap_recovery_tb.check_counters(.duplicates(0), .range_drops(0), .escalations(0));
+  endtask
+
+  // Ring reset falling at a given time after a ring_clk edge, with frames passing on every cycle
+  task automatic ring_reset_at(int phase_ps);
+    ring_case = $sformatf("ring_rst_n falling %0d ps after a ring_clk edge", phase_ps);
+    note($sformatf("reset edge: %s", ring_case));
+    gap_recovery_tb.ring.acquire();
+
+    // Send frames for other nodes back to back
+    for (int k = 0; k < 24; k++)
+      gap_recovery_tb.ring.send_frame(gap_recovery_tb.ring.header(OP_READ, REG_TIMEOUT, 4'(1 + k % 15)),
+                                      32'h0000_0100 + k);
+    gap_recovery_tb.ring_cycles(8);
+    if (!gap_recovery_tb.ring_out_valid)
+      fail($sformatf("reset edge, %s: no ring traffic before the reset", ring_case));
+
+    // Drop ring_rst_n inside the cycle
+    @(posedge gap_recovery_tb.ring_clk);
+    #(real'(phase_ps) / 1000.0);
+    gap_recovery_tb.ring_rst_n = 0;
+    gap_recovery_tb.ring_cycles(6);
+    @(negedge gap_recovery_tb.ring_clk);
+    gap_recovery_tb.ring_rst_n = 1;
+    while (gap_recovery_tb.ring.send_queue.size() > 0)
+      @(posedge gap_recovery_tb.ring_clk);
+    gap_recovery_tb.ring_cycles(4);
+    gap_recovery_tb.ring.resync();
+    gap_recovery_tb.ring.release_lock();
+    gap_recovery_tb.expect_register(REG_COALESCE_GAP, 4, ring_case);
+  endtask
+
+  task automatic reset_edge();
+    int core_phases[8] = '{100, 220, 340, 460, 580, 700, 820, 940};
+    int ring_phases[8] = '{500, 1700, 2900, 4100, 5300, 6500, 7700, 8900};
+    watch_core = 1;
+    watch_ring = 1;
+    /*verilator unroll_disable*/
+    foreach (core_phases[i])
+      core_reset_at(core_phases[i], i);
+    /*verilator unroll_disable*/
+    foreach (ring_phases[i])
+      ring_reset_at(ring_phases[i]);
+  endtask
+
   // Start the run that the top selects
   initial begin
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "new_gaps") begin
       new_gaps();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "reset_edge") begin
+      reset_edge();
       gap_recovery_tb.test_finished = 1;
     end
   end
