@@ -82,7 +82,8 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=new_gaps",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=feed_priority"
     ]
   },
   "spec": "doc/plan.rst",

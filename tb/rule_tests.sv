@@ -341,6 +341,169 @@ module rule_tests;
       ring_reset_at(ring_phases[i]);
   endtask
 
+  // Wait for the first beat of a packet to leave
+  task automatic wait_output(bit [7:0] channel, bit [31:0] number, output longint start);
+    int waited;
+    waited = 0;
+    while (!out_first_cycle.exists(key(channel, number)) && waited < 4000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+    end
+    start = -1;
+    if (out_first_cycle.exists(key(channel, number)))
+      start = out_first_cycle[key(channel, number)];
+    else
+      fail($sformatf("packet %0d of channel %0d never left", number, channel));
+  endtask
+
+  // A recovery packet may not start between a feed packet's decision and its grant
+  function automatic void expect_feed_first(bit [7:0] channel, bit [31:0] number, bit [7:0] other,
+                                            bit [31:0] other_number, string what, string when);
+    longint header;
+    longint start;
+    longint other_start;
+    if (!feed_first_cycle.exists(key(channel, number)) || !out_first_cycle.exists(key(channel, number))
+        || !out_first_cycle.exists(key(other, other_number)))
+      return;
+    header = feed_first_cycle[key(channel, number)];
+    start = out_first_cycle[key(channel, number)];
+    other_start = out_first_cycle[key(other, other_number)];
+    if (other_start < start && other_start > header + DECIDED)
+      fail($sformatf("feed priority %s: channel %0d packet %0d, header taken at cycle %0d, left at %0d after %s %0d of channel %0d left at %0d; a decided feed packet goes before every waiting fill and drained packet",
+                     when, channel, number, header, start, what, other_number, other, other_start));
+  endfunction
+
+  // Three 128-beat packets drained while feed packets arrive around one that does not go out
+  task automatic priority_case(int index, int delay, int kind);
+    bit [7:0] drained;
+    bit [7:0] first_channel;
+    bit [7:0] second_channel;
+    longint start;
+    string when;
+
+    drained = 8'(100 + index);
+    first_channel = 8'(140 + index);
+    second_channel = 8'(180 + index);
+    case (kind)
+      0:       when = "a duplicate of 3 beats";
+      1:       when = "a held packet of 3 beats";
+      default: when = "a held packet of 1 beat";
+    endcase
+    when = $sformatf("%0d cycles into the drained packet, behind %s", delay, when);
+    gap_recovery_tb.send(drained, 0);
+    gap_recovery_tb.lose(drained, 1);
+    for (int i = 2; i <= 4; i++)
+      gap_recovery_tb.send(drained, 32'(i), 128);
+    gap_recovery_tb.send(first_channel, 0);
+    gap_recovery_tb.send(second_channel, 0);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(40);
+
+    // Send the feed packets while the first drained packet is on the output
+    gap_recovery_tb.fill(drained, 1);
+    wait_output(drained, 2, start);
+    gap_recovery_tb.send(first_channel, 1, 4, 16, 0, start + delay);
+    if (kind == 0) begin
+      gap_recovery_tb.send(first_channel, 0, 4, 16, 3);
+      duplicates++;
+    end else begin
+      gap_recovery_tb.lose(first_channel, 2);
+      gap_recovery_tb.send(first_channel, 3, 4, 16, kind == 1 ? 3 : 1);
+    end
+    gap_recovery_tb.send(second_channel, 1, 9);
+    wait_output(drained, 4, start);
+    if (kind != 0)
+      gap_recovery_tb.fill(first_channel, 2);
+    gap_recovery_tb.settle(3000, when);
+
+    // Check the order at the output
+    note($sformatf("feed priority %s: feed headers at %0d and %0d, out at %0d and %0d; drained 3 out at %0d",
+                   when, feed_first_cycle[key(first_channel, 1)], feed_first_cycle[key(second_channel, 1)],
+                   out_first_cycle[key(first_channel, 1)], out_first_cycle[key(second_channel, 1)],
+                   out_first_cycle[key(drained, 3)]));
+    for (int i = 3; i <= 4; i++) begin
+      expect_feed_first(first_channel, 1, drained, 32'(i), "drained packet", when);
+      expect_feed_first(second_channel, 1, drained, 32'(i), "drained packet", when);
+    end
+  endtask
+
+  // Short feed packets of two channels around one that does not go out, and a fill of the second
+  task automatic order_case(int index, int first_beats, int other_beats, bit held);
+    bit [7:0] drained;
+    bit [7:0] first_channel;
+    bit [7:0] second_channel;
+    longint start;
+    string when;
+    int waited;
+
+    drained = 8'(100 + index);
+    first_channel = 8'(140 + index);
+    second_channel = 8'(180 + index);
+    when = held ? "held packet" : "duplicate";
+    when = $sformatf("with %0d beats and %0d beats of a %s", first_beats, other_beats, when);
+    gap_recovery_tb.send(drained, 0);
+    gap_recovery_tb.lose(drained, 1);
+    gap_recovery_tb.send(drained, 2, 128);
+    gap_recovery_tb.send(first_channel, 0);
+    gap_recovery_tb.send(second_channel, 0);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(40);
+
+    // Send the feed packets while the drained packet is on the output
+    gap_recovery_tb.fill(drained, 1);
+    wait_output(drained, 2, start);
+    gap_recovery_tb.send(first_channel, 1, 4, 16, first_beats, start + 10 + 4 * index % 40);
+    if (held) begin
+      gap_recovery_tb.lose(first_channel, 2);
+      gap_recovery_tb.send(first_channel, 3, 4, 16, other_beats);
+    end else begin
+      gap_recovery_tb.send(first_channel, 0, 4, 16, other_beats);
+      duplicates++;
+    end
+    gap_recovery_tb.send(second_channel, 1, 4, 16, 1);
+    gap_recovery_tb.lose(second_channel, 2, 2);
+    gap_recovery_tb.send(second_channel, 4, 4, 16, 1);
+
+    // Fill the start of the new range 8 cycles after its header
+    waited = 0;
+    while (!feed_first_cycle.exists(key(second_channel, 4)) && waited < 2000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+    end
+    gap_recovery_tb.fill(second_channel, 2, cycle + 8);
+    cycles(200);
+    gap_recovery_tb.fill(second_channel, 3);
+    if (held)
+      gap_recovery_tb.fill(first_channel, 2);
+    gap_recovery_tb.settle(3000, when);
+
+    // Check the order of the second channel
+    note($sformatf("feed order %s: channel %0d packets 1 and 2 out at %0d and %0d", when, second_channel,
+                   out_first_cycle[key(second_channel, 1)], out_first_cycle[key(second_channel, 2)]));
+    if (out_first_cycle[key(second_channel, 2)] < out_first_cycle[key(second_channel, 1)])
+      fail($sformatf("feed order %s: channel %0d sent fill 2 at cycle %0d before feed packet 1 at %0d, header taken at %0d; every channel leaves in sequence order",
+                     when, second_channel, out_first_cycle[key(second_channel, 2)],
+                     out_first_cycle[key(second_channel, 1)], feed_first_cycle[key(second_channel, 1)]));
+    expect_feed_first(second_channel, 1, second_channel, 2, "fill", when);
+  endtask
+
+  task automatic feed_priority();
+    int delays[4] = '{2, 30, 58, 86};
+    int index;
+    note("feed priority: feed packets behind a duplicate or a held packet while three packets drain");
+    index = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++)
+      priority_case(i, delays[i % 4], i / 4);
+    index = 12;
+
+    note("feed priority: channel order behind a duplicate or a held packet");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++)
+      order_case(index + i, 1 + i % 4, i % 8 < 4 ? 1 : 4, i >= 8);
+    gap_recovery_tb.check_counters(.duplicates(duplicates), .range_drops(0), .escalations(0));
+  endtask
+
   // Start the run that the top selects
   initial begin
     wait (gap_recovery_tb.test_started);
@@ -354,6 +517,14 @@ module rule_tests;
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "reset_edge") begin
       reset_edge();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "feed_priority") begin
+      feed_priority();
       gap_recovery_tb.test_finished = 1;
     end
   end
