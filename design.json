@@ -83,7 +83,8 @@
       "+test=backpressure",
       "+test=new_gaps",
       "+test=reset_edge",
-      "+test=feed_priority"
+      "+test=feed_priority",
+      "+test=drain_end"
     ]
   },
   "spec": "doc/plan.rst",

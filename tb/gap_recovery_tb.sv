@@ -631,7 +631,8 @@ module gap_recovery_tb;
     // Each run is a process of its own in the module that holds it
     if (test_name inside {"workload", "latency", "backpressure", "gaps", "races", "retries", "hold", "heap", "stall",
                           "ring", "core_reset", "ring_reset", "new_gaps",
-                          "reset_edge", "feed_priority"}) begin
+                          "reset_edge", "feed_priority",
+                          "drain_end"}) begin
       test_started = 1;
       wait (test_finished);
     end else begin

@@ -504,6 +504,202 @@ module rule_tests;
     gap_recovery_tb.check_counters(.duplicates(duplicates), .range_drops(0), .escalations(0));
   endtask
 
+  // Channel 30 keeps 225 of the 256 cells for the whole drain end run, so that a 122-beat packet
+  // cannot find its 31 cells while the two lists of a case are held
+  localparam bit [7:0] FILLER = 8'd30;
+
+  // In-order 8-beat feed on channels 120 to 124 at one beat a cycle, with one pause
+  bit        stream_on = 0;
+  bit        stream_busy = 0;
+  bit [31:0] stream_number[5];
+  longint    stream_next = 0;
+  longint    stream_pause_at = 0;
+  int        stream_pause = 0;
+  longint    stream_stop_at = 0;
+  int        drain_end_exercised = 0;
+
+  task automatic stream();
+    int index;
+    stream_busy = 1;
+    index = 0;
+    while (stream_on && stream_next < stream_stop_at) begin
+      if (gap_recovery_tb.feed.pending() < 3) begin
+        if (stream_pause > 0 && stream_next >= stream_pause_at) begin
+          stream_next += stream_pause;
+          stream_pause = 0;
+        end
+        gap_recovery_tb.send(8'(120 + index), stream_number[index], 8, 16, 0, stream_next);
+        stream_number[index]++;
+        index = (index + 1) % 5;
+        stream_next += 8;
+      end
+      @(posedge gap_recovery_tb.clk);
+    end
+    stream_busy = 0;
+  endtask
+
+  // Wait for the first beat of a packet in the output register, taken or not
+  task automatic wait_offered(bit [7:0] channel, bit [31:0] number, output longint seen);
+    int waited;
+    waited = 0;
+    seen = -1;
+    while (seen < 0 && waited < 4000) begin
+      @(posedge gap_recovery_tb.clk);
+      waited++;
+      if (gap_recovery_tb.out_tvalid && gap_recovery_tb.out_tdata[7:0] == channel
+          && gap_recovery_tb.out_tdata[47:16] == number)
+        seen = cycle;
+    end
+    if (seen < 0)
+      fail($sformatf("packet %0d of channel %0d never reached the output", number, channel));
+  endtask
+
+  // Wait until the channels of a case and the stream have sent everything, with channel 30 still held
+  task automatic wait_case(bit [7:0] channel, bit [7:0] other, string when);
+    int waited;
+    bit quiet;
+    waited = 0;
+    quiet = 0;
+    while (!quiet && waited < 5000) begin
+      cycles(16);
+      waited += 16;
+      quiet = gap_recovery_tb.feed.idle() && gap_recovery_tb.rewinder.pending() == 0 && complete(channel)
+              && complete(other);
+      for (int i = 120; i < 125; i++)
+        quiet &= complete(8'(i));
+    end
+    if (!quiet) begin
+      fail($sformatf("drain end %s did not settle within 5000 cycles", when));
+      check_complete(channel);
+      check_complete(other);
+    end
+    cycles(40);
+  endtask
+
+  // One drain of channel A ends while a fill of channel B waits behind its last packet. With
+  // stopped set, out_tready falls as A's last packet is granted. Otherwise the feed takes the
+  // output back after a pause of the given length, so that the fill may wait behind it.
+  task automatic drain_end_case(int index, bit stopped, int pause, int fill_offset, int delay);
+    bit [7:0] channel;
+    bit [7:0] other;
+    longint granted;
+    longint header;
+    longint other_start;
+    bit exercised;
+    string when;
+    string waiting;
+
+    channel = 8'(40 + index);
+    other = 8'(70 + index);
+    if (stopped)
+      when = $sformatf("with out_tready low from the last grant, packet 104 %0d cycles later", delay);
+    else
+      when = $sformatf("with a feed pause of %0d cycles, packet 104 %0d cycles after the last grant", pause, delay);
+    note($sformatf("drain end: channel %0d %s", channel, when));
+
+    // Hold 102 and 103 behind 101, and five packets of the other channel behind 501
+    gap_recovery_tb.send(channel, 100);
+    gap_recovery_tb.lose(channel, 101);
+    gap_recovery_tb.send(channel, 102, 5);
+    gap_recovery_tb.send(channel, 103, 4);
+    gap_recovery_tb.send(other, 500);
+    gap_recovery_tb.lose(other, 501);
+    for (int k = 0; k < 5; k++)
+      gap_recovery_tb.send(other, 32'(502 + k), 4 + k);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(60);
+
+    // Let the check below report an escalation of channel A
+    expect_escalation(channel);
+
+    // Queue the other fill behind 103, then hold it back after 103 is granted
+    if (stopped) begin
+      gap_recovery_tb.sink.hold_low = 1;
+      cycles(4);
+      gap_recovery_tb.fill(channel, 101);
+      cycles(40);
+      gap_recovery_tb.fill(other, 501);
+      cycles(40);
+      gap_recovery_tb.sink.hold_low = 0;
+      wait_offered(channel, 103, granted);
+      gap_recovery_tb.sink.hold_low = 1;
+    end else begin
+      stream_next = cycle + 10;
+      stream_pause_at = stream_next + 160;
+      stream_pause = pause;
+      stream_stop_at = stream_pause_at + pause + 320;
+      stream_on = 1;
+      fork
+        stream();
+      join_none
+      gap_recovery_tb.fill(channel, 101, stream_next + 20);
+      gap_recovery_tb.fill(other, 501, stream_next + 20 + fill_offset);
+      wait_output(channel, 103, granted);
+    end
+
+    // Send the next in-order packet of channel A
+    if (granted >= 0) begin
+      while (cycle < granted + delay)
+        @(posedge gap_recovery_tb.clk);
+      gap_recovery_tb.send(channel, 104, 122);
+      while (!feed_first_cycle.exists(key(channel, 104)) && cycle < granted + 2000)
+        @(posedge gap_recovery_tb.clk);
+      cycles(40);
+    end
+    gap_recovery_tb.sink.hold_low = 0;
+    stream_on = 0;
+    wait (!stream_busy);
+    wait_case(channel, other, when);
+
+    // Check that 104 went straight out
+    header = feed_first_cycle.exists(key(channel, 104)) ? feed_first_cycle[key(channel, 104)] : -1;
+    other_start = out_first_cycle.exists(key(other, 501)) ? out_first_cycle[key(other, 501)] : -1;
+    exercised = fill_first_cycle[key(other, 501)] < granted && other_start > header;
+    waiting = exercised ? ", the fill still waiting" : "";
+    note($sformatf("drain end %s: 103 at output %0d, fill 501 of channel %0d header %0d out %0d, 104 header %0d out %0d%s",
+                   when, granted, other, fill_first_cycle[key(other, 501)], other_start, header,
+                   out_first_cycle.exists(key(channel, 104)) ? out_first_cycle[key(channel, 104)] : -1, waiting));
+    if (exercised)
+      drain_end_exercised++;
+    if (escalated[channel])
+      fail($sformatf("drain end %s: channel %0d escalated on its in-order packet 104 taken at cycle %0d, %0d cycles after its last drained packet 103 reached the output at %0d, while the fill of channel %0d queued behind 103 left only at %0d; the drain must end a few cycles after its own last grant",
+                     when, channel, header, header - granted, granted, other, other_start));
+    else if (!out_first_cycle.exists(key(channel, 104)))
+      fail($sformatf("drain end %s: packet 104 of channel %0d never left", when, channel));
+    gap_recovery_tb.expect_hold_free(CELLS - 225, "after the case");
+  endtask
+
+  task automatic drain_end();
+
+    // Take 225 cells for the whole run
+    note("drain end: channel 30 takes 225 cells");
+    gap_recovery_tb.send(FILLER, 0);
+    gap_recovery_tb.lose(FILLER, 1);
+    for (int i = 2; i <= 8; i++)
+      gap_recovery_tb.send(FILLER, 32'(i), 128);
+    gap_recovery_tb.wait_feed_idle();
+    cycles(60);
+    gap_recovery_tb.expect_hold_free(CELLS - 225, "with channel 30 holding seven 128-beat packets");
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      drain_end_case(i, 1, 0, 0, 70 + 25 * i);
+
+    // Sweep the pause across the window in which 101, 102 and 103 leave and the other fill does not
+    drain_end_exercised = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++)
+      drain_end_case(3 + i, 0, 10 + i, 40 + 15 * i, 70 + 8 * i);
+    note($sformatf("drain end: %0d of 7 cases under feed had the other fill still waiting when 104 came",
+                   drain_end_exercised));
+    if (drain_end_exercised == 0)
+      fail("drain end: the sweep under feed never held the other fill back past packet 104");
+
+    gap_recovery_tb.fill(FILLER, 1);
+    gap_recovery_tb.settle(20_000, "channel 30");
+    gap_recovery_tb.check_counters(.duplicates(0), .range_drops(0), .escalated_drops(0), .escalations(0));
+  endtask
+
   // Start the run that the top selects
   initial begin
     wait (gap_recovery_tb.test_started);
@@ -525,6 +721,14 @@ module rule_tests;
     wait (gap_recovery_tb.test_started);
     if (gap_recovery_tb.test_name == "feed_priority") begin
       feed_priority();
+      gap_recovery_tb.test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (gap_recovery_tb.test_started);
+    if (gap_recovery_tb.test_name == "drain_end") begin
+      drain_end();
       gap_recovery_tb.test_finished = 1;
     end
   end
