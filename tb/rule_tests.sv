@@ -290,7 +290,7 @@ module rule_tests;
     @(negedge gap_recovery_tb.clk);
     gap_recovery_tb.rst_n = 1;
 
-    // Check that nothing was lost uncounted
+    // Count the beats dropped after the reset
     gap_recovery_tb.wait_core_ready();
     gap_recovery_tb.prime_ingresses();
     gap_recovery_tb.expect_register(REG_RESET_BEATS, count_reset_beats, "RESET_BEATS after the reset");
@@ -681,15 +681,14 @@ module rule_tests;
     cycles(60);
     gap_recovery_tb.expect_hold_free(CELLS - 225, "with channel 30 holding seven 128-beat packets");
 
+    // Stop the output three times, then sweep the feed's pause across the window in which 101, 102
+    // and 103 leave and the other fill does not
     /*verilator unroll_disable*/
-    for (int i = 0; i < 3; i++)
-      drain_end_case(i, 1, 0, 0, 70 + 25 * i);
-
-    // Sweep the pause across the window in which 101, 102 and 103 leave and the other fill does not
-    drain_end_exercised = 0;
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 7; i++)
-      drain_end_case(3 + i, 0, 10 + i, 40 + 15 * i, 70 + 8 * i);
+    for (int i = 0; i < 10; i++) begin
+      if (i == 3)
+        drain_end_exercised = 0;
+      drain_end_case(i, i < 3, i < 3 ? 0 : 7 + i, 15 * i - 5, i < 3 ? 70 + 25 * i : 46 + 8 * i);
+    end
     note($sformatf("drain end: %0d of 7 cases under feed had the other fill still waiting when 104 came",
                    drain_end_exercised));
     if (drain_end_exercised == 0)
