@@ -80,11 +80,7 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure",
-      "+test=new_gaps",
-      "+test=reset_edge",
-      "+test=feed_priority",
-      "+test=drain_end"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,7 +14,7 @@ BENCH_SOURCES := $(addprefix $(BENCH_ROOT)/tb/,gap_recovery_tb_pkg.sv stream_sou
                    rewinder_model.sv snapshot_sink.sv ring_master.sv traffic_tests.sv gap_tests.sv \
                    recovery_tests.sv control_tests.sv rule_tests.sv gap_recovery_tb.sv)
 
-BENCH_RUNS := workload latency gaps races retries hold heap stall ring core_reset ring_reset backpressure new_gaps reset_edge feed_priority drain_end
+BENCH_RUNS := workload latency gaps races retries hold heap stall ring core_reset ring_reset backpressure
 
 .PHONY: sim bench-build
 

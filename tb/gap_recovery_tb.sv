@@ -15,6 +15,7 @@ module gap_recovery_tb;
   string   test_name = "";
   bit      test_started = 0;
   bit      test_finished = 0;
+  bit      rules_started = 0;
 
   // Feed, fill and output streams
   logic [127:0] feed_tdata;
@@ -573,13 +574,17 @@ module gap_recovery_tb;
   endtask
 
   // End of every run: nothing left held, then the verdict
-  task automatic finish_run();
-    expect_hold_free(CELLS, "at the end");
+  task automatic check_run_end(string what);
+    expect_hold_free(CELLS, what);
     note($sformatf("%0d packets out, %0d requests, %0d snapshot messages, %0d errors", count_out_packets,
                    count_requests, count_snapshots, errors));
     if (expected_snapshots.size() != 0)
       fail($sformatf("%0d expected snapshot messages never came, first for channel %0d", expected_snapshots.size(),
                      expected_snapshots[0].channel));
+  endtask
+
+  task automatic finish_run();
+    check_run_end("at the end");
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -630,11 +635,23 @@ module gap_recovery_tb;
 
     // Each run is a process of its own in the module that holds it
     if (test_name inside {"workload", "latency", "backpressure", "gaps", "races", "retries", "hold", "heap", "stall",
-                          "ring", "core_reset", "ring_reset", "new_gaps",
-                          "reset_edge", "feed_priority",
-                          "drain_end"}) begin
+                          "ring", "core_reset", "ring_reset"}) begin
       test_started = 1;
       wait (test_finished);
+
+      // Go on with the rule checks that share the run, from a core reset
+      if (test_name inside {"retries", "races", "hold", "core_reset"}) begin
+        check_run_end($sformatf("at the end of the %s part", test_name));
+        core_reset_pulse();
+        feed_first_cycle.delete();
+        out_first_cycle.delete();
+        wait_core_ready();
+        prime_ingresses();
+        note($sformatf("core reset after the %s part, ingresses primed", test_name));
+        test_finished = 0;
+        rules_started = 1;
+        wait (test_finished);
+      end
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

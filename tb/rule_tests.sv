@@ -699,34 +699,34 @@ module rule_tests;
     gap_recovery_tb.check_counters(.duplicates(0), .range_drops(0), .escalated_drops(0), .escalations(0));
   endtask
 
-  // Start the run that the top selects
+  // Start the checks that share a run, once the top has reset the core after its first part
   initial begin
-    wait (gap_recovery_tb.test_started);
-    if (gap_recovery_tb.test_name == "new_gaps") begin
+    wait (gap_recovery_tb.rules_started);
+    if (gap_recovery_tb.test_name == "retries") begin
       new_gaps();
       gap_recovery_tb.test_finished = 1;
     end
   end
 
   initial begin
-    wait (gap_recovery_tb.test_started);
-    if (gap_recovery_tb.test_name == "reset_edge") begin
+    wait (gap_recovery_tb.rules_started);
+    if (gap_recovery_tb.test_name == "core_reset") begin
       reset_edge();
       gap_recovery_tb.test_finished = 1;
     end
   end
 
   initial begin
-    wait (gap_recovery_tb.test_started);
-    if (gap_recovery_tb.test_name == "feed_priority") begin
+    wait (gap_recovery_tb.rules_started);
+    if (gap_recovery_tb.test_name == "races") begin
       feed_priority();
       gap_recovery_tb.test_finished = 1;
     end
   end
 
   initial begin
-    wait (gap_recovery_tb.test_started);
-    if (gap_recovery_tb.test_name == "drain_end") begin
+    wait (gap_recovery_tb.rules_started);
+    if (gap_recovery_tb.test_name == "hold") begin
       drain_end();
       gap_recovery_tb.test_finished = 1;
     end
