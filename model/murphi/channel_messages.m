@@ -24,6 +24,7 @@ const
   FIX_RELEASE_WAITS_FOR_FILLS: true;
   FIX_STOP_AT_LIVE_EDGE: true;
   FIX_WAIT_BEFORE_TAIL: true;
+  FIX_NEW_GAP_PER_RANGE: true;
 
 type
   channel_t: 0..CHANNELS-1;
@@ -37,6 +38,7 @@ type
   range_t: record
     first: seq_t;
     last: seq_t;
+    covered: boolean;
   end;
 
   entry_t: record
@@ -49,6 +51,7 @@ type
     live_edge: edge_t;
     range_count: 0..RANGES;
     ranges: array[range_index_t] of range_t;
+    uncovered: 0..RANGES;
     held: boolean;
     list_count: count_t;
     list: array[list_index_t] of entry_t;
@@ -241,6 +244,9 @@ end;
 
 procedure close_range_zero(c: channel_t);
 begin
+  if state[c].uncovered = state[c].range_count then
+    state[c].uncovered := state[c].uncovered - 1;
+  end;
   for i: range_index_t do
     if i < state[c].range_count - 1 then
       state[c].ranges[i] := state[c].ranges[i + 1];
@@ -255,7 +261,9 @@ procedure open_range(c: channel_t; first: seq_t; last: seq_t);
 begin
   state[c].ranges[state[c].range_count].first := first;
   state[c].ranges[state[c].range_count].last := last;
+  state[c].ranges[state[c].range_count].covered := false;
   state[c].range_count := state[c].range_count + 1;
+  state[c].uncovered := state[c].uncovered + 1;
 end;
 
 procedure request_range(c: channel_t; i: range_index_t);
@@ -265,6 +273,7 @@ begin
       asked[c][s] := true;
     end;
   end;
+  state[c].ranges[i].covered := true;
 end;
 
 -- Escalation
@@ -402,6 +411,10 @@ begin
     if s = state[c].ranges[0].last then
       state[c].ranges[0].last := s - 1;
     else
+      -- Both pieces stay uncovered when range 0 was, and the new-gap bit is already set then.
+      if state[c].uncovered = state[c].range_count then
+        state[c].uncovered := state[c].uncovered + 1;
+      end;
       for i: range_index_t do
         if RANGES - 1 - i >= 2 & RANGES - 1 - i <= state[c].range_count then
           state[c].ranges[RANGES - 1 - i] := state[c].ranges[RANGES - 2 - i];
@@ -409,6 +422,7 @@ begin
       end;
       state[c].ranges[1].first := s + 1;
       state[c].ranges[1].last := state[c].ranges[0].last;
+      state[c].ranges[1].covered := state[c].ranges[0].covered;
       state[c].ranges[0].last := s - 1;
       state[c].range_count := state[c].range_count + 1;
     end;
@@ -485,6 +499,7 @@ begin
   state[c].live_edge := 0;
   state[c].range_count := 0;
   undefine state[c].ranges;
+  state[c].uncovered := 0;
   state[c].held := false;
   state[c].list_count := 0;
   undefine state[c].list;
@@ -640,12 +655,21 @@ ruleset c: channel_t do
   ==>
   begin
     new_gap[c] := false;
-    if state[c].range_count = 0 | state[c].escalated then
+    if state[c].range_count = 0 | state[c].escalated | state[c].uncovered = 0 then
       if !FIX_NEW_GAP_KEEPS_TIMER then
         state[c].timer_armed := false;
       end;
     else
-      request_range(c, state[c].range_count - 1);
+      if FIX_NEW_GAP_PER_RANGE then
+        -- ask for the oldest uncovered range
+        request_range(c, state[c].range_count - state[c].uncovered);
+        state[c].uncovered := state[c].uncovered - 1;
+        new_gap[c] := state[c].uncovered > 0;
+      else
+        request_range(c, state[c].range_count - 1);
+        state[c].uncovered := 0;
+      end;
+
       if !state[c].timer_armed then
         start_timer(c);
       else
@@ -667,6 +691,7 @@ ruleset c: channel_t do
   rule "request retry"
     retry_due[c] & heap_count < HEAP_SIZE
   ==>
+  var spanned: 0..RANGES;
   begin
     retry_due[c] := false;
     if state[c].range_count = 0 | state[c].escalated then
@@ -684,12 +709,19 @@ ruleset c: channel_t do
         escalate(c);
       else
         request_range(c, 0);
+        spanned := 1;
         for i: range_index_t do
-          if i >= 1 & i < state[c].range_count then
+          if i = spanned & i < state[c].range_count then
             if state[c].ranges[i].first - state[c].ranges[i - 1].last - 1 <= COALESCE_GAP then
               request_range(c, i);
+              spanned := spanned + 1;
             end;
           end;
+        end;
+
+        -- keep only the ranges beyond the span uncovered
+        if state[c].uncovered > state[c].range_count - spanned then
+          state[c].uncovered := state[c].range_count - spanned;
         end;
         state[c].timer_armed := false;
         start_timer(c);
@@ -979,6 +1011,20 @@ invariant "an open range has a list"
     state[c].range_count > 0 & !state[c].escalated -> state[c].held
   end;
 
+-- Requests
+
+-- A request sets the covered bit of each range that it asks for, and a split copies it.
+invariant "uncovered ranges are open"
+  forall c: channel_t do state[c].uncovered <= state[c].range_count end;
+
+invariant "every open range asked for or counted uncovered"
+  forall c: channel_t do
+    forall i: range_index_t do
+      i < state[c].range_count ->
+        state[c].ranges[i].covered = (i < state[c].range_count - state[c].uncovered)
+    end
+  end;
+
 -- Progress
 
 -- Timers always pop and the heap always drains, so an armed timer or a new-gap bit
@@ -986,6 +1032,11 @@ invariant "an open range has a list"
 invariant "every open range will be asked for again"
   forall c: channel_t do
     state[c].range_count > 0 & !state[c].escalated -> state[c].timer_armed | new_gap[c]
+  end;
+
+invariant "every uncovered range will be asked for"
+  forall c: channel_t do
+    state[c].uncovered > 0 & !state[c].escalated -> new_gap[c]
   end;
 
 invariant "every pending drain is queued or running"
