@@ -167,11 +167,12 @@ the single-port macros never see both in one cycle.
        interval macros.
    * - D
      - Takes the 320 bits read, or the W-stage register when the operation two cycles ahead
-       was on the same channel, makes the eight 32-bit range compares, classifies and registers
-       the decision.
+       was on the same channel, splits the state code, makes the eight 32-bit range compares,
+       classifies and registers the decision.
    * - S
      - Selects split, trim, close, new range or no change, allocates the hold cells, forms the
-       new state word and ranges, and sends the results to the other units.
+       new state word (with its state code) and ranges, and sends the results to the other
+       units.
    * - W
      - Writes the state word and both range words back.
 
