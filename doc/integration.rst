@@ -3,13 +3,13 @@ Gap-recovery block integration
 
 ``gap_recovery`` is placed once for each 100G port, between the A/B arbiter and the message
 decoder of that port. It is a hard block on ASAP7 with a seven-metal stack, clocked at 900 MHz
-(1,111 ps), with ten SRAM macros and about 55,000 standard cells. The ports, formats and
+(1,111 ps), with ten SRAM macros and about 54,000 standard cells. The ports, formats and
 registers are given in *Gap-recovery block interface*, and the behaviour behind them in
 *Gap-recovery block plan*.
 
-The release figures come from run ``release_1_2_clean`` (*Hold repair recovery*, and the table
-in *Runs*), one clean ``make signoff`` of release 1.2 (commit ``386746a``, RTL of
-``8e1ae74``). The outline, pins, clock tree, port arrivals, scan chains and power below are
+The release figures come from run ``release_1_3`` (*Defect mends of release 1.3*, and the table
+in *Runs*), one clean ``make signoff`` of release 1.3 (commit ``77e3ad8``, RTL of
+``b538c99``). The outline, pins, clock tree, port arrivals, scan chains and power below are
 from that run unless another run is named. Figures that rest on the macros'
 typical-only Liberty views are marked as estimates.
 
@@ -29,23 +29,23 @@ outline; ``make check-floorplan`` fails if the flow sizes the core from the netl
      - Source
    * - Die
      - 237.589 x 150.113 um (35,665 um\ :sup:`2`), the outline frozen at RTL freeze
-     - ``release_1_2_clean`` database
+     - ``release_1_3`` database
    * - Core
      - 233.226 x 145.530 um, 2.16 um inside the die on the west and south, 2.20 um on the east
        and 2.42 um on the north (the rows end on the site grid)
-     - ``release_1_2_clean`` database
+     - ``release_1_3`` database
    * - Aspect ratio
      - 1.60:1, wider than tall
      -
    * - Utilization
      - 54.9% after routing, without fill and decap
-     - ``release_1_2_clean``
+     - ``release_1_3``
    * - Macros
      - ten, inside the core
-     - ``release_1_2_clean`` database
+     - ``release_1_3`` database
    * - Metal
      - M1 to M7, nothing on M8, M9, V7, V8 or V9
-     - ``release_1_2_clean``, ``make check-gds``
+     - ``release_1_3``, ``make check-gds``
 
 The block is a rectangle. Signals are routed on M2 to M7 and the power grid
 uses M5, M6 and M7 across the whole core, so you should not plan chip-level routes over the
@@ -69,7 +69,7 @@ perpendicular to the edge.
      - Ports
      - Layer
      - Region (um along the edge)
-     - Placed in ``release_1_2_clean`` (um)
+     - Placed in ``release_1_3`` (um)
    * - west
      - ``feed_*`` (147 pins)
      - M4
@@ -89,7 +89,7 @@ perpendicular to the edge.
      - ``fill_*`` (147 pins)
      - M5
      - x 15.000 to 114.794
-     - x 98.70 to 114.73
+     - x 89.96 to 114.73
    * - north
      - ``rewind_*``, ``snap_*`` (100 pins)
      - M5
@@ -131,59 +131,59 @@ from an ideal edge at the clock pin to every register and macro clock pin.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 10,074
-     - 228.8
-     - 247.8
-     - 273.3
-     - 44.5
+     - 10,083
+     - 247.6
+     - 268.4
+     - 306.3
+     - 58.7
    * - ``clk``
      - TT
-     - 10,074
-     - 178.9
-     - 196.8
-     - 218.0
-     - 39.1
+     - 10,083
+     - 193.9
+     - 208.8
+     - 237.0
+     - 43.1
    * - ``clk``
      - FF
-     - 10,074
-     - 151.5
-     - 168.6
-     - 189.5
-     - 37.9
+     - 10,083
+     - 161.6
+     - 175.7
+     - 198.6
+     - 37.0
    * - ``ring_clk``
      - SS
      - 164
-     - 73.7
-     - 79.2
-     - 85.3
-     - 11.6
+     - 72.9
+     - 77.8
+     - 82.4
+     - 9.5
    * - ``ring_clk``
      - TT
      - 164
-     - 58.8
-     - 63.4
-     - 68.4
-     - 9.6
+     - 58.2
+     - 62.3
+     - 66.2
+     - 8.0
    * - ``ring_clk``
      - FF
      - 164
-     - 50.5
-     - 54.9
-     - 59.4
-     - 8.9
+     - 50.0
+     - 53.8
+     - 57.4
+     - 7.4
 
-These figures are from run ``release_1_2_clean``, timed on the written SPEF of each corner.
+These figures are from run ``release_1_3``, timed on the written SPEF of each corner.
 The specification allows at most 350 ps of insertion delay and 80 ps of skew on ``clk`` at
-every corner. The earliest sinks lie under the feed FIFO's entry 0 gate, and the latest are the
-statistics counters at SS and a scan lockup latch at TT and FF. The sink count includes the 49
-lockup latches. After the tree the flow groups the sinks of sibling leaf nets again and puts
+every corner. The earliest sinks are registers of the hold buffer's write context at SS and TT
+and of the update pipeline at FF, and the latest lie under the fill FIFO's entry 3 gate at every
+corner. The sink count includes the 48 lockup latches. After the tree the flow groups the sinks of sibling leaf nets again and puts
 delay buffers before the clock gates whose branches come early (*Gap-recovery block plan*,
 section "Floorplan and clocking"); run ``release_1_0``, without them, read 325.7 ps and
 104.4 ps at SS.
 
 The port budgets below count from the mean clock arrival at the registers next to the ports,
 not from the clock pin. Sign-off measures that arrival with the SDC's driving cell
-(``BUFx4_ASAP7_75t_L``) on the clock pin, over the 792 port registers of ``clk`` and the 67 of
+(``BUFx4_ASAP7_75t_L``) on the clock pin, over the 793 port registers of ``clk`` and the 68 of
 ``ring_clk``.
 
 .. list-table::
@@ -197,36 +197,36 @@ not from the clock pin. Sign-off measures that arrival with the SDC's driving ce
      - Allowed (ps)
    * - ``clk``
      - SS
-     - 266.2
-     - 18.7
+     - 286.8
+     - 31.6
      - 55.6
    * - ``clk``
      - TT
-     - 207.3
-     - 11.6
+     - 219.5
+     - 22.9
      - 55.6
    * - ``clk``
      - FF
-     - 175.0
-     - 12.6
+     - 182.2
+     - 17.9
      - 55.6
    * - ``ring_clk``
      - SS
-     - 90.1
-     - 5.7
+     - 89.0
+     - 4.6
      - 500
    * - ``ring_clk``
      - TT
-     - 70.3
-     - 4.7
+     - 69.3
+     - 3.9
      - 500
    * - ``ring_clk``
      - FF
-     - 59.3
-     - 4.2
+     - 58.4
+     - 3.6
      - 500
 
-All figures are from ``release_1_2_clean``. To keep the port budgets, the registers of the A/B
+All figures are from ``release_1_3``. To keep the port budgets, the registers of the A/B
 arbiter, the message decoder and the rewinder link that face this block must see ``clk`` at the
 same time as the block's port registers do, which is the mean arrival in this table after the
 edge at the block's ``clk`` pin.
@@ -308,9 +308,12 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each is asserted at once and released through its
-own two-flop ``reset_sync`` on its own clock, so you can drive them from any domain. Datapath
-registers have no reset. The two resets are independent, and each can be asserted alone in
-mid-traffic.
+own two-flop ``reset_sync`` on its own clock, so you can drive them from any domain. The
+registers behind ``feed_tready``, ``fill_tready``, ``out_tvalid``, ``rewind_valid``,
+``snap_valid`` and ``ring_out_valid`` are cleared asynchronously by the synchronizer's output,
+so these outputs fall one reset-tree delay after the pin (within the one-period bound of the
+SDC) and no transfer happens at an edge while the reset is low. Datapath registers have no
+reset. The two resets are independent, and each can be asserted alone in mid-traffic.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +363,11 @@ ring nodes must run on the same ``ring_clk``.
 Test mode and scan chains
 -------------------------
 
-Every flop but the four reset-synchronizer flops is a scan flop, 10,173 in all. The flow swaps
+Every flop is a scan flop, 10,177 in all, except ten with an asynchronous clear, for which the
+kit has no scan flop: the four reset-synchronizer flops and the six port registers behind
+``feed_tready``, ``fill_tready``, ``out_tvalid``, ``rewind_valid``, ``snap_valid`` and
+``ring_out_valid``. A stuck-at fault in the logic that feeds only those six is therefore not
+observed through the chains. The flow swaps
 the flops for scan flops after synthesis and stitches the chains after global placement
 (``flow/scripts/scan_stitch.tcl``), so the synthesized netlist has no chains. The ``clk`` flops
 are grouped by the branch of the clock tree that clocks them, which is the clock gate above
@@ -388,15 +395,15 @@ a cycle after the launching edge. A lockup latch adds no shift cycle and does no
      - Shift test
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``clk``
-     - 1,251
-     - 6
-     - inverted
+     - 1,252
+     - 11
+     - as shifted in
      - passed
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``clk``
-     - 1,251
-     - 8
-     - inverted
+     - 1,252
+     - 1
+     - as shifted in
      - passed
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``clk``
@@ -406,44 +413,44 @@ a cycle after the launching edge. A lockup latch adds no shift cycle and does no
      - passed
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``clk``
-     - 1,251
-     - 0
-     - inverted
+     - 1,252
+     - 3
+     - as shifted in
      - passed
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``clk``
-     - 1,251
-     - 6
-     - inverted
+     - 1,252
+     - 12
+     - as shifted in
      - passed
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``clk``
      - 1,252
-     - 13
+     - 9
      - as shifted in
      - passed
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``clk``
-     - 1,251
-     - 9
-     - inverted
+     - 1,252
+     - 4
+     - as shifted in
      - passed
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk``
      - 1,252
-     - 7
+     - 8
      - as shifted in
      - passed
    * - ``scan_ring_in`` to ``scan_ring_out``
      - ``ring_clk``
-     - 162
+     - 161
      - 0
-     - as shifted in
+     - inverted
      - passed
 
-The chain lengths and lockup latches are those of run ``release_1_2_clean``, and its shift test on
+The chain lengths and lockup latches are those of run ``release_1_3``, and its shift test on
 the final database passed on every chain. In the global placement of run ``scan_branch_place``,
-which stitched the same chains, 49 of the 10,164 links between flops pass from one branch to
+which stitched the chains of release 1.2's RTL in the same way, 49 of the 10,164 links between flops pass from one branch to
 another, each through a lockup latch, and the links add up to 41,189 um. The global placement of run
 ``closure_regroup`` (release 1.1), which stitched the chains in strips of equal count from west to east, had 564 such
 links without lockup latches and 44,171 um of links (*Scan chains by clock branch*). The shift
@@ -514,25 +521,25 @@ out.
      - Power (mW)
      - Note
    * - Clock network
-     - 5.08
+     - 4.97
      -
    * - Registers
-     - 4.22
+     - 4.19
      -
    * - Combinational logic
-     - 2.26
+     - 2.30
      -
    * - Macros
-     - 46.87
+     - 46.86
      - estimate
    * - Total
-     - 58.42
-     - estimate, 1.50 mW of it leakage
+     - 58.33
+     - estimate, 1.48 mW of it leakage
    * - Energy over the workload
-     - 2,161 nJ
+     - 2,158 nJ
      - estimate
 
-All figures are from ``release_1_2_clean``. The macro figure is the sum of the macros' typical-only
+All figures are from ``release_1_3``. The macro figure is the sum of the macros' typical-only
 Liberty views (30.4 mW) and the macro power that the statement of work assumes (2 mW for each
 256x128 macro, 1.5 mW for the 256x64 macro and 1 mW for each other macro, 16.5 mW in all). It
 is therefore an estimate, and so are the total and the IR drop that rests on it. No figure is
@@ -636,24 +643,25 @@ boundary SDC needs no sign-off helper.
 Open items
 ----------
 
-No sign-off item is open: ``signoff run`` passed on run ``release_1_2_clean`` with an empty
+No sign-off item is open: ``signoff run`` passed on run ``release_1_3`` with an empty
 ``signoff/pending``, and the project's own checks passed on the same layout. Points for chip integration:
 
-- Hold at FF is +3.8 ps inside the block (both modes), and setup at SS is +12.0 ps. The ports
-  are not on those paths; the port registers are within 18.7 ps of their mean clock
+- Hold at FF is +4.3 ps inside the block (both modes), and setup at SS is +7.2 ps. The ports
+  are not on those paths; the port registers are within 31.6 ps of their mean clock
   arrival at SS.
-- IR drop at VDD is 1.95% against 2% in ``release_1_2_clean`` (1.99% in ``closure_regroup_eco``): the
+- IR drop at VDD is 1.97% against 2% in ``release_1_3`` (1.95% in ``release_1_2_clean``): the
   bump map above must be provided by the chip, and the chip's budget must leave that share to
   the block.
 - The drain engine sustains 0.714 beats a cycle for 5-beat packets (65 to 80 bytes), below
   the 100 Gb/s rate for 65-byte frames. The benchmark frame sizes drain at one beat a cycle.
 - ``feed_ingress`` and ``fill_ingress`` repeat about 70 lines that one shared module could
   hold. They stay as they are.
-- The synthesized cell count (55,065 at commit ``8e1ae74``, flat) is about 15% above the
-  statement of work's estimate of 48,000 cells. No cell was added for size, and the plan gives
+- The synthesized cell count (53,616 standard cells at commit ``b538c99``, flat, sign-off's
+  ``synth_cells``; the flow's synthesis report counts the ten macros too, 53,626) is about 12%
+  above the statement of work's estimate of 48,000 cells. No cell was added for size, and the plan gives
   the measured count by unit in its section "Sizes and margins".
 - Every timing, power and IR figure that involves the macros rests on their typical-only views
   and is an estimate.
 - DRC was judged on 77 of the 384 windows that the deck draws, and the markers of the rules that
-  stock blocks also break were not judged (17 rules in ``release_1_2_clean``). ASAP7 has no LVS deck, so LVS traced the metal to
+  stock blocks also break were not judged (17 rules in ``release_1_3``). ASAP7 has no LVS deck, so LVS traced the metal to
   the cell pins and extracted no device.

@@ -602,11 +602,11 @@ Sizes and margins
      - 16 messages
      - 14 queued and 2 in the output buffer.
    * - Cells
-     - 55,065
-     - The flow's flat synthesis of commit ``8e1ae74`` with ``HEAP_FLOP_LEVELS`` = 5, the lowest
-       of its range: 55,055 standard cells with 7,137 um\ :sup:`2` and the ten macros. The
+     - 53,626
+     - The flow's flat synthesis of commit ``b538c99`` with ``HEAP_FLOP_LEVELS`` = 5, the lowest
+       of its range: 53,616 standard cells with 7,057 um\ :sup:`2` and the ten macros. The
        statement of work estimated about 48,000 before the RTL was written. In the fixed core
-       the current RTL starts at 50.3% utilization. The count is broken down by unit below.
+       the current RTL starts at 50.1% utilization. The count is broken down by unit below.
    * - Core outline
      - 233.2 x 145.5 um
      - 7,056 um\ :sup:`2` of standard cells in the frozen RTL's synthesized netlist and
@@ -619,9 +619,9 @@ Cells by unit
 
 The count by unit comes from a second synthesis with the flow's settings that keeps the module
 of each unit as a level of its own and flattens every module below it into its unit. The
-optimizer then stops at the unit boundaries, so this count is 681 cells (1.2%) above the flat
+optimizer then stops at the unit boundaries, so this count is 2,262 cells (4.2%) above the flat
 one, and the flat count stands as the size of the block. ``scripts/size_by_unit.py`` prints the
-table from the two synthesis reports. Both runs are of commit ``8e1ae74``. Cells are standard
+table from the two synthesis reports. Both runs are of commit ``b538c99`` (run ``release_1_3``). Cells are standard
 cells, and areas are Liberty areas at SS without the macros.
 
 .. list-table::
@@ -637,49 +637,49 @@ cells, and areas are Liberty areas at SS without the macros.
      - Macros
    * - Sequence check, channel state and interval set
      - ``channel_update``
-     - 7,973
-     - 14.3%
-     - 1,073
-     - 987.7
+     - 8,058
+     - 14.4%
+     - 1,076
+     - 995.1
      - 3
    * - Deadline heap
      - ``deadline_heap``, ``heap_level``
-     - 10,135
-     - 18.2%
+     - 10,252
+     - 18.3%
      - 1,384
-     - 1,264.3
+     - 1,277.3
      - 2
    * - Request issuer
      - ``request_issuer``, ``issuer_buffer``
-     - 9,015
-     - 16.2%
+     - 9,018
+     - 16.1%
      - 1,359
-     - 1,097.6
+     - 1,100.0
      - 0
    * - Hold buffer and fill merger
      - ``hold_buffer``
-     - 14,129
-     - 25.3%
-     - 2,658
-     - 1,834.3
+     - 14,030
+     - 25.1%
+     - 2,662
+     - 1,826.0
      - 5
    * - Ingress units
      - ``feed_ingress``, ``fill_ingress``
-     - 8,687
+     - 8,707
      - 15.6%
-     - 2,613
-     - 1,292.1
+     - 2,616
+     - 1,290.5
      - 0
    * - Output merge
      - ``output_merge``
-     - 1,809
-     - 3.2%
+     - 1,834
+     - 3.3%
      - 312
-     - 240.2
+     - 251.6
      - 0
    * - Ring and control registers
      - ``ring_node``, ``ring_bridge``, ``control_registers``, ``event_counter``
-     - 3,966
+     - 3,957
      - 7.1%
      - 810
      - 534.6
@@ -693,24 +693,25 @@ cells, and areas are Liberty areas at SS without the macros.
      - 0
    * - Total with the units kept
      -
-     - 55,736
+     - 55,878
      - 100%
-     - 10,213
-     - 7,253.6
+     - 10,223
+     - 7,277.9
      - 10
    * - Flat synthesis of the flow
      -
-     - 55,055
+     - 53,616
      -
-     - 10,177
-     - 7,137.1
+     - 10,187
+     - 7,056.5
      - 10
 
 Flops are counted before the flow swaps them for scan flops, and every unit's count includes its
 clock gates and the wrappers of its macros. The mapper's result also moves with unrelated RTL
 changes. Commit ``675cde8`` gave 54,410 cells flat, and ``8e1ae74``, which changes only the ring
 node and leaves that unit's count at 3,966, gave 55,065. Counts within about 1% of each other
-should therefore be taken as equal.
+should therefore be taken as equal. The flow's report counts the ten macros among its cells,
+and sign-off's ``synth_cells`` does not, so the two differ by ten.
 
 RTL freeze
 ----------
@@ -718,7 +719,9 @@ RTL freeze
 The RTL is frozen at commit ``5e4c822``, whose synthesized netlist has 54,451 cells and
 7,056 um\ :sup:`2` of standard-cell area besides the macros. The core outline above follows
 from it and is fixed. A later RTL change needs a reason from a report, a review finding or a
-failing test, and is listed with that reason in ``runs/runs.rst``.
+failing test, and is listed with that reason in ``runs/runs.rst``. It must also fit the frozen
+core: ``make check-floorplan`` holds the synthesized cells and macros to 50% of the core within
+2%.
 
 The flow takes the frozen outline as fixed figures: a die of 237.589 x 150.113 um
 (35,665 um\ :sup:`2`) and a core 2.16 um (eight rows) inside it on each side, in which the

@@ -149,3 +149,81 @@ The kit has no scan flop with an asynchronous clear, so the six port registers s
 chains with the four reset synchronizer flops. The floorplan check names the ten and fails on
 any other flop left out. Each port register's data input is therefore not observed by the scan
 chains.
+
+Release run release_1_3
+-----------------------
+
+One ``make signoff FLOW_CORES=12 SIGNOFF_JOBS=12`` of ``77e3ad8`` from a clean clone, with an
+empty ``HOME`` and the locked limits beside it, ran the whole flow, the project's own checks, the
+hand-off views and ``signoff run`` (2 h 24 min, 17 of 17 steps passed, the two sign-off runs
+among them). ``signoff run`` ended ``SIGNOFF PASS`` with 28 checks passed, and ``signoff run
+--release`` ended ``SIGNOFF PASS`` with 29, ``record`` among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Release 1.2 (``release_1_2_clean``)
+     - Release 1.3 (``release_1_3``)
+   * - Synthesis
+     - 55,065 cells
+     - 53,626 cells
+   * - Placement gate, ``func`` at SS
+     - passed
+     - +25.4 ps, passed in both modes
+   * - Clock tree stage, after repair
+     - not recorded here
+     - setup +28.5 ps, hold -3.7 ps (flow estimate)
+   * - Global routing, after repair
+     - 0 overflow
+     - 0 overflow, setup +30.8 ps, hold +4.0 ps (flow estimate)
+   * - Detailed routing
+     - 0 markers after 10 passes, 17 min 25 s on 11 threads
+     - 0 markers after 9 passes, 19 min 24 s on 12 threads (24,441 markers after the first)
+   * - ECO
+     - 2 leaf swaps, 88 hold buffers, 0 markers after 9 passes
+     - no swap, 273 cells added, 538 nets touched and 59,144 routed again, 0 markers after 6
+       passes in 1,349 s
+   * - Sign-off, setup and hold
+     - +12.0 ps at SS, +3.8 ps at FF
+     - +7.2 ps at SS (``u_feed.pin_data[9]`` to the state macro's address), +4.3 ps at FF
+
+The ECO found setup at +14.9 ps and hold at -11.0 ps at ``scan_in[7]`` on the extracted routed
+database, repaired hold with buffers and routed the block again, after which sign-off read
++7.2 ps. The recovery and removal checks of the new asynchronous clears pass at every corner
+(removal +29.1 ps at FF, on ``u_ring.ring_out_valid``). The hold buffers rose from 3,035 to 3,823
+(``make hold-buffers`` on the final database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Class
+     - ``release_1_2_clean``
+     - ``release_1_3``
+   * - Scan link within one branch
+     - 60
+     - 81
+   * - Scan link between branches
+     - 0 (49 lockup latches)
+     - 0 (48 lockup latches)
+   * - Scan link with functional loads
+     - 2
+     - 8
+   * - Input port
+     - 496
+     - 618
+   * - Macro data pin
+     - 694
+     - 1,014
+   * - Register or output port
+     - 1,783
+     - 2,102
+   * - In all
+     - 3,035 (221.3 um\ :sup:`2`, 0.123 mW)
+     - 3,823 (278.7 um\ :sup:`2`, 0.144 mW)
+
+The clock tree of this run ends later on the fill FIFO's entry 3 branch (306.3 ps at SS) and its
+skew at SS is 58.7 ps against 44.5 ps, which is where the extra functional buffers are most
+likely to come from. Their cause was not traced path by path, and the count stays a weak point.

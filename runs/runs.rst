@@ -8,7 +8,8 @@ figures are the flow's own, on estimated parasitics, and the hold figure is the 
 hold slack over the slow and fast corners. Every figure rests on the macros' typical-only
 views, so each is an estimate. The RTL was frozen at ``5e4c822``; two changes with a reason
 from a report or a test followed (``675cde8``, ``8e1ae74``), and the closure runs carry the RTL
-of ``8e1ae74``.
+of ``8e1ae74``. The defect mends of release 1.3 (``a1fe3d1`` to ``b538c99``, each with the bench
+check that fails without it) give the RTL of ``b538c99``.
 
 .. list-table::
    :header-rows: 1
@@ -262,10 +263,33 @@ of ``8e1ae74``.
      -
      - 0 router markers after 9 passes (2,505 s on 4 threads)
      - 102 cells added (95 hold buffers); 59,993 nets routed again
+   * - ``fix_dev_1``
+     - ``191005c``, uncovered count in flops
+     - ``make signoff`` of ``49d13c4`` on 8 threads, stopped in the clock tree stage
+     - -11.8 at the placement gate
+     - -11.8
+     -
+     -
+     -
+     - 58,224 cells, 17,302 um\ :sup:`2` with macros; floorplan check failed, 51.6% starting
+       utilization
+   * - ``release_1_3``
+     - ``b538c99``
+     - GDS and full sign-off, one clean ``make signoff`` of ``77e3ad8`` (12 threads, 2 h 24 min):
+       ``SIGNOFF PASS``, and ``--release`` passes
+     - +7.2
+     - 0.0
+     - +4.3 at FF
+     - 0 at global routing
+     - 0 router markers after 9 passes (19 min 24 s), the ECO's after 6 (1,349 s); deck clean
+       in 77 of 384 windows
+     - 53,626 cells synthesized (53,616 without the macros); 65,133 instances, 3,823 hold
+       buffers, 54.9% utilization; clock skew 58.7 ps at SS; IR drop 1.97% / 1.35%
 
 Records: ``synth_heap_levels.rst`` (the synthesis rows), ``place_first.rst`` (the placement
 rows), ``cts_first.rst`` (the clock tree rows), ``signoff_first.rst`` (the first sign-off run),
 ``ir_grid.rst`` (the grid and bump map), ``closure.rst`` (the closure runs, the release
 runs, the clock tree trials and the ECO trials), ``scan_branch.rst`` (run
-``scan_branch_place``), ``eco_repair.rst`` (the ECO repair rows) and ``hold_recovery.rst``
-(the hold buffers of release 1.1 and the runs of release 1.2).
+``scan_branch_place``), ``eco_repair.rst`` (the ECO repair rows), ``hold_recovery.rst``
+(the hold buffers of release 1.1 and the runs of release 1.2) and ``defect_mends.rst`` (the
+runs of release 1.3).

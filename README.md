@@ -6,11 +6,11 @@ feed against its channel (256 channels), holds packets that arrive behind a gap,
 rewinder for the missing packets with retries and a rate limit, merges the retransmitted fills
 back into sequence and sends every channel out in order. A channel that cannot be recovered is
 escalated to snapshot recovery. The block is one flat level on ASAP7 with a seven-metal stack,
-clocked at 900 MHz, with ten SRAM macros and 55,065 synthesized cells.
+clocked at 900 MHz, with ten SRAM macros and 53,616 synthesized standard cells.
 
 ![Floorplan of gap_recovery](runs/layout.png)
 
-The picture (`make layout-picture`, run `release_1_2_clean`) shows the routed block from above:
+The picture (`make layout-picture`, run `release_1_3`) shows the routed block from above:
 the ten macros in dark grey, the standard cells colored by unit (orange: sequence check and
 interval set, light blue: deadline heap, green: request issuer, pink: hold buffer, red: feed
 ingress, yellow: fill ingress, dark blue: output merge, grey: ring, control, clock and repair
@@ -25,67 +25,96 @@ is the project's sign-off: only its `SIGNOFF PASS` signs the block off.
 
 ## Status
 
-Release 1.2 is **signed off:** one `make signoff FLOW_CORES=11 SIGNOFF_JOBS=11` from a clean
-clone of the release commit `386746a`, with an empty `HOME` and the locked limits beside it,
-ran the whole flow with the ECO's buffer repair on, the project's own checks and `signoff run`
-(run `release_1_2_clean`, 2 h 3 min). `signoff run` in full (both modes, every corner) ended
-`SIGNOFF PASS` (28 checks passed, `lock` among them; not applicable: frozen, antenna, rebuilt,
-levels, faults and record), and `signoff run --release` (the release bars, in a run of its own
-after the recording run) ended `SIGNOFF PASS` too, with 29 checks passed, `record` among them.
-The project's own checks on that layout all pass (15 of 15, the hold buffer count and its bad
-input among them), the clock tree check among them (skew 44.5 ps at SS, 39.1 ps at TT and
-37.9 ps at FF against 80 ps). Every figure, the routing marker counts and the layout picture
-equal those of run `release_1_2`, which had made the release layout before from a clone brought
-forward at the ECO (`runs/hold_recovery.rst`, "Clean release run release_1_2_clean").
+Release 1.3 is **signed off:** one `make signoff FLOW_CORES=12 SIGNOFF_JOBS=12` from a clean
+clone of the release commit `77e3ad8`, with an empty `HOME` and the locked limits beside it,
+ran the whole flow, the project's own checks and `signoff run` (run `release_1_3`, 2 h 24 min).
+`signoff run` in full (both modes, every corner) ended `SIGNOFF PASS` (28 checks passed, `lock`
+among them; not applicable: frozen, antenna, rebuilt, levels, faults and record), and
+`signoff run --release` (the release bars, in a run of its own after the recording run) ended
+`SIGNOFF PASS` too, with 29 checks passed, `record` among them. The project's own checks on that layout all pass (15 of 15), the clock tree check
+among them (skew 58.7 ps at SS, 43.1 ps at TT and 37.0 ps at FF against 80 ps).
 
-What release 1.2 changed, each with its record:
+Release 1.3 mends four faults of release 1.2 against the specification, each with a bench
+check that fails on release 1.2's RTL and passes on the mended RTL (`runs/defect_mends.rst`):
 
-- Hold buffers by path class (`runs/hold_recovery.rst`): 9,065 in release 1.1, 3,176 of them
-  on scan links within one clock branch, where the flow's blanket 15 ps margin was larger than
-  the 2.2 ps that routing costs such a link. The flow's log undercounted them (6,701), since
-  OpenROAD's hold repair restarts its count whenever it takes an insertion back.
-- Scan chains by clock branch with lockup latches (`runs/scan_branch.rst`): 49 links between
-  branches, each through a `DLLx1` latch, against 564 links without one.
-- Hold margins by path class, from the flow's estimate against sign-off: 4 ps for register
-  inputs, 12 ps for input ports and 8 ps for macro data pins, and the ECO takes the rest.
-- ECO buffer repair on the routed database, on by default (`runs/eco_repair.rst`): the cause of
-  DRT-1231 is a kept wire end on a scan flop's 1 um pin bar across a router worker border, also
-  on an unchanged database. The ECO therefore routes the block again from its guides after the
-  repair (88 hold buffers and 0 markers after 9 passes in `release_1_2_clean`).
+- A drain end no longer waits for recovery packets of other channels queued behind its own
+  last packet, which could make the channel's next in-order packet escalate it for cells.
+- The ready and valid outputs fall as soon as `rst_n` or `ring_rst_n` falls, so no port takes
+  or offers a transfer at an edge while its reset is low.
+- A decided feed packet takes the output before any waiting recovery packet even behind a feed
+  packet that is dropped or held, so the feed is held back for at most one recovery packet and
+  every channel leaves in order.
+- Every range that an ahead packet opens gets one new-gap request of its own, oldest first, and
+  none is asked for twice; the count of uncovered ranges lives in spare codes of the state word.
+
+The specification documents also state seven points that they had left open or misstated
+(the ABORTED status, the snapshot `retries` field, the token bucket, `ESCALATED_DROPS`, the
+packet counters, the release rate after an escalation and the retry order under many due
+timers), with no change of design.
 
 ## Targets and results
 
-Every figure is from run `release_1_2_clean` unless another run is named. The block is one flat
+Every figure is from run `release_1_3` unless another run is named. The block is one flat
 level, so the timing that sign-off reports is the flat timing of the block. Figures that rest
 on the fakeram macros use their typical-only Liberty views and are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Core clock, setup | 1,111 ps at SS, 0 or more slack | +12.0 ps in `func` at SS (extracted), +319.7 ps in `shift`; TT and FF met |
-| Hold | 0 or more slack at SS and FF | +3.8 ps at FF, both modes; +18.0 ps at SS, +11.5 ps at TT |
+| Core clock, setup | 1,111 ps at SS, 0 or more slack | +7.2 ps in `func` at SS (extracted), +124.9 ps in `shift`; TT and FF met |
+| Hold | 0 or more slack at SS and FF | +4.3 ps at FF, both modes; +24.6 ps at SS, +11.7 ps at TT; recovery and removal of the asynchronous clears met at every corner |
 | Ring clock | 10 ns, asynchronous | met in both modes at every corner |
 | Feed rate | 115 Gb/s | 115.21 Gb/s (bench `test=workload`) |
 | Idle in-order latency | at most 7 cycles | 6 cycles (bench `test=latency`) |
 | Drain rate | the 100 Gb/s rate at the benchmark frame sizes (*Gap-recovery block plan*, "Drain rate") | 1.000 beats a cycle at 64 to 1,518 bytes; 0.714 for 65 to 80 byte frames, below 0.817 (bench `test=hold`) |
-| Cells | about 48,000 (estimate) | 55,065 synthesized; 65,644 instances after routing without fill and decap, 3,035 of them hold buffers (`make hold-buffers`) |
+| Cells | about 48,000 (estimate) | 53,616 synthesized standard cells (sign-off's `synth_cells`; the flow's synthesis report counts the ten macros too, 53,626); 65,133 instances after routing without fill and decap, 3,823 of them hold buffers (`make hold-buffers`) |
 | Outline | frozen die at most 35,700 um², about 1.6:1 | die 237.589 x 150.113 um (35,665 um²), core 233.2 x 145.5 um (1.60:1); 54.9% utilization after routing |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 273.3 / 44.5 ps, TT 218.0 / 39.1 ps, FF 189.5 / 37.9 ps (`make check-clock-tree`, written SPEF) |
-| Clock pin slew | sign-off's 60 ps at TT | met: 28.4 ps worst |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, every corner | SS 306.3 / 58.7 ps, TT 237.0 / 43.1 ps, FF 198.6 / 37.0 ps (`make check-clock-tree`, written SPEF) |
+| Clock pin slew | sign-off's 60 ps at TT | met: 35.1 ps worst |
 | Data slew | Liberty's limit at SS | met at every corner, both modes |
-| SLVT share | at most 32% of instances | 8.1% (fill and decap left out) |
+| SLVT share | at most 32% of instances | 6.5% (fill and decap left out) |
 | Signal layers | M1 to M7 | routed on M2 to M7; no M8, M9, V7, V8 or V9 shape in the GDS |
-| Routing | no marker, open or short | none (the ECO's routing reached 0 markers in 9 passes) |
+| Routing | no marker, open or short | none (the ECO's routing reached 0 markers in 6 passes) |
 | Strap share | at most 30% of M6 and M7 tracks | M6 20.5%, M7 26.6% |
-| Static IR drop | at most 2% per rail | VDD 1.95%, VSS 1.35%, at 58.4 mW with the bumps of `doc/integration.rst` |
-| Power | (figure only) | 58.4 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
-| Function levels | bench, mutants, coverage | bench (16 items), mutants and coverage pass in `signoff run` |
-| Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass (compared with `scan_en` at 0; the 49 lockup latches are listed under `[[allow]]`) |
+| Static IR drop | at most 2% per rail | VDD 1.97%, VSS 1.35%, at 58.3 mW with the bumps of `doc/integration.rst` |
+| Power | (figure only) | 58.3 mW at TT on the workload (estimate: the macros' Liberty power and the statement's macro power) |
+| Function levels | bench, mutants, coverage | bench (16 items), mutants (29 of 30 and 20 of 20 caught; the survivor cannot be told apart, `runs/defect_mends.rst`) and coverage (99.9% of lines, 99.7% of branches) pass in `signoff run` |
+| Equivalence | final netlist against synthesis and RTL | `equiv` and `rtl` pass (compared with `scan_en` at 0; the 48 lockup latches are listed under `[[allow]]`) |
 | DRC and LVS | no class of error beyond a stock block's | `drc` passes on the 77 windows it draws; `lvs` passes (no ASAP7 LVS deck: metal traced to the cell pins) |
 
-Runs are recorded in `runs/runs.rst`, with a record for each (`runs/hold_recovery.rst` for
-release 1.2, `runs/closure.rst` for the closure and earlier release runs, `runs/ir_grid.rst`
+Runs are recorded in `runs/runs.rst`, with a record for each (`runs/defect_mends.rst` for
+release 1.3, `runs/hold_recovery.rst` for release 1.2, `runs/closure.rst` for the closure and earlier release runs, `runs/ir_grid.rst`
 for the grid and bump map). `runs/signoff.csv` holds the figures that `signoff run --record`
-wrote in run `release_1_2_clean`.
+wrote in run `release_1_3`.
+
+## Release 1.3
+
+Release 1.3 is commit `77e3ad8` (tagged `v1.3` where tags were fetched), the commit of the
+clean run `release_1_3`; the RTL is that of `b538c99`. It mends the four faults above in the RTL
+(the drain end's own grant count in `hold_buffer`, the asynchronous clear of the six port
+registers, the feed's hold on the recovery queue in `feed_ingress` and `output_merge`, and the
+uncovered-range count in `channel_update`), adds their bench checks as second parts of the
+`retries`, `core_reset`, `races` and `hold` runs, brings the reference model and the Murphi
+message model to the new new-gap rule, and states the mends and the seven open points in the
+plan and the interface. The layout is a new run of the whole flow, the same flow and constraints
+as release 1.2; its closure ECO (`flow/scripts/eco*.tcl`) is part of that flow and runs in
+every `make signoff`, so no ECO script or patch is left over. The six port registers take an
+asynchronous clear, for which the kit has no scan flop, so they stay off the scan chains with
+the four reset synchronizer flops.
+
+| Item | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Synthesized standard cells (`synth_cells`) | 55,055 | 53,616 |
+| Scan flops, lockup latches | 10,173, 49 | 10,177, 48 |
+| Hold buffers (`make hold-buffers`) | 3,035 | 3,823 |
+| Instances without fill and decap | 65,644 | 65,133 |
+| Cell area | 8,527.8 um² | 8,518.9 um² |
+| Power at TT on the workload | 58.4 mW | 58.3 mW |
+| Setup, `func` at SS | +12.0 ps | +7.2 ps |
+| Hold at FF, both modes | +3.8 ps | +4.3 ps |
+| Clock skew at SS, TT, FF | 44.5, 39.1, 37.9 ps | 58.7, 43.1, 37.0 ps |
+| Static IR drop, VDD / VSS | 1.95% / 1.35% | 1.97% / 1.35% |
+| Detailed routing | 0 markers after 10 passes, 17.4 minutes on 11 threads; the ECO's, 0 after 9 passes, 17.3 minutes | 0 markers after 9 passes, 19.4 minutes on 12 threads; the ECO's, 0 after 6 passes, 22.5 minutes |
+| `make signoff` from a clean clone | 2 h 3 min on 11 threads | 2 h 24 min on 12 threads |
 
 ## Release 1.2
 
@@ -204,19 +233,22 @@ No sign-off item is open, and `signoff/pending` is empty. Weak points:
 
 - The ECO routes the whole block again after its repair, because incremental detailed routing
   on this block stops with DRT-1231 on kept wire ends (`runs/eco_repair.rst`). That costs
-  as long as the route stage (17.3 minutes against 17.4 on 11 threads in `release_1_2_clean`), and it moves every wire: setup
-  at SS went from +21.0 ps before the ECO to +12.0 ps after it, and the ECO does not time the
-  database again after routing. The planted ECO check (`make eco-planted`) passed with this ECO
+  more than the route stage (22.5 minutes against 19.4 on 12 threads in `release_1_3`), and it
+  moves every wire: setup at SS went from +14.9 ps before the ECO to +7.2 ps after it, and the
+  ECO does not time the database again after routing. The planted ECO check (`make eco-planted`) passed with this ECO
   on the routed database of `release_1_2_clean` (run `eco_planted_full`, `runs/eco_repair.rst`),
   but its routing took 41.8 minutes on 4 threads.
-- Hold buffers on functional paths stay (1,783 on register and output paths and 694 on macro
-  data pins in `release_1_2_clean`); the fakeram macros ask for 50 ps of hold on every data pin.
+- Hold buffers on functional paths stay (2,102 on register and output paths, 1,014 on macro
+  data pins and 618 on input ports in `release_1_3`, against 1,783, 694 and 496 in
+  `release_1_2_clean`); the fakeram macros ask for 50 ps of hold on every data pin. The rise of
+  788 buffers in all came with the new clock tree of release 1.3 (skew at SS up from 44.5 to
+  58.7 ps), and its cause path by path was not traced.
 - The branch walk from a clock pin to its clock gate is written three times (the floorplan
   check, the scan order and the hold buffer count), and a fourth time in Tcl in the stitch.
 - Neither the regrouping nor the balancing is in the tree builder: both edit its tree after the
   fact, and their aims (55 ps estimated skew, one split for spread leaves) were set from the
   runs of this block only.
-- IR drop at VDD is 1.95% against 2% in `release_1_2_clean` (1.99% in `closure_regroup_eco`): the
+- IR drop at VDD is 1.97% against 2% in `release_1_3` (1.95% in `release_1_2_clean`): the
   margin is thin. The bump map in `doc/integration.rst` is offset toward the heap regfiles,
   and the chip must provide it.
 - The drain engine sustains 0.714 beats a cycle for packets of 5 beats (65 to 80 bytes), below
@@ -230,6 +262,17 @@ No sign-off item is open, and `signoff/pending` is empty. Weak points:
   the stock libraries still leave the gated registers untimed.
 - The flow's IR estimate matched sign-off on the closure databases but read about twice
   sign-off's drop on the database of `signoff_first`, for a reason not found.
-- The Murphi message model runs in about 200 s against its five-minute limit, and core reset
-  is only partly modelled (`model/murphi/results.rst`).
+- The Murphi message model runs in about 170 to 180 s against its five-minute limit, and core
+  reset is only partly modelled (`model/murphi/results.rst`).
+- The six port registers with an asynchronous clear are off the scan chains, so the logic that
+  feeds only them is not observed by scan test.
+- One mutant survives in `signoff run`: `feed_valid` stuck at 0 in `feed_valid || feed_waiting`
+  of `output_merge`. At a packet boundary `feed_valid` implies `feed_waiting`, so no input tells
+  the mutant apart and no test can catch it (`runs/defect_mends.rst`).
+- The bench checks of the four mends leave cases out: the drain end is seen only through the
+  escalation that a late one causes, feed priority takes the first output beat for the grant,
+  the reset check is a zero-delay level check, and the new-gap check does not cover a range
+  covered first by a retry, a split of an uncovered range or a re-arm (`runs/defect_mends.rst`).
+- Clock skew at SS rose from 44.5 ps in release 1.2 to 58.7 ps, within the 80 ps limit: the
+  fill FIFO's entry 3 gate branch ends latest (306.3 ps), 21 ps after the ungated branch.
 - feed_ingress and fill_ingress repeat about 70 lines that one shared module could hold.
