@@ -217,8 +217,8 @@ can be a link to another disk.
 | `make eco-planted` | The ECO on a copy of the routed database in which one scan link misses hold; passes only when the repaired copy meets hold with no routing marker and the same check fails on the copy before the repair |
 | `make signoff-function`, `make signoff-early` | `signoff run` on the function levels, and early on the placed database |
 
-`bash .ci/run` from a clean clone of `386746a` with an empty `HOME`, on all 15 threads of a
-quiet machine, took 9 minutes 15 seconds (15 of 15 steps passed; pytest was already installed,
+`bash .ci/run` from a clean clone of `abe8a93` with an empty `HOME`, on all 15 threads of a
+quiet machine, took 8 minutes 58 seconds (15 of 15 steps passed; pytest was already installed,
 so its install step was skipped). Beside a sign-off run with `CI_THREADS=6` it took 29 minutes
 (commit `48f1378`).
 
