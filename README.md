@@ -276,3 +276,6 @@ No sign-off item is open, and `signoff/pending` is empty. Weak points:
 - Clock skew at SS rose from 44.5 ps in release 1.2 to 58.7 ps, within the 80 ps limit: the
   fill FIFO's entry 3 gate branch ends latest (306.3 ps), 21 ps after the ungated branch.
 - feed_ingress and fill_ingress repeat about 70 lines that one shared module could hold.
+- `issuer_buffer` writes its valid register in two branches of six lines, one with the
+  asynchronous clear for the buffers that drive a port and one without for the heap's insert
+  buffer.
